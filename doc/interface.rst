@@ -1,0 +1,302 @@
+Interface
+=========
+
+This is what is seen at the ports and registers of ``demod`` and of its
+slices. The function behind them is in the specification
+(doc/specification.rst).
+
+Top ports
+---------
+
+Input budgets count from the mean clock arrival at the registers. Where no
+driver or load is given by the chip, every input (clocks included) is driven
+by ``sg13g2_buf_4`` and every output is loaded with 10 fF.
+
++---------------------+-----+-------+----------+-------------------------------------------+
+| port                | dir | width | clock    | function                                  |
++=====================+=====+=======+==========+===========================================+
+| core_clk            | in  | 1     |          | core clock, 117.5 MHz                     |
++---------------------+-----+-------+----------+-------------------------------------------+
+| core_rst_n          | in  | 1     | core_clk | core reset, active low                    |
++---------------------+-----+-------+----------+-------------------------------------------+
+| hclk                | in  | 1     |          | fabric clock, 100 MHz                     |
++---------------------+-----+-------+----------+-------------------------------------------+
+| hresetn             | in  | 1     | hclk     | AHB reset, active low                     |
++---------------------+-----+-------+----------+-------------------------------------------+
+| scan_clk            | in  | 1     |          | scan clock, 25 MHz                        |
++---------------------+-----+-------+----------+-------------------------------------------+
+| test_mode           | in  | 1     | static   | selects scan_clk at the clock roots       |
++---------------------+-----+-------+----------+-------------------------------------------+
+| scan_en             | in  | 1     | scan_clk | scan shift enable                         |
++---------------------+-----+-------+----------+-------------------------------------------+
+| scan_in             | in  | 20    | scan_clk | chain inputs, slice k on bits 4k+3:4k,    |
+|                     |     |       |          | top on 19:16                              |
++---------------------+-----+-------+----------+-------------------------------------------+
+| scan_out            | out | 20    | scan_clk | chain outputs, same order                 |
++---------------------+-----+-------+----------+-------------------------------------------+
+| smp_valid           | in  | 8     | core_clk | one sample of channel c on bit c          |
++---------------------+-----+-------+----------+-------------------------------------------+
+| smp_data            | in  | 80    | core_clk | channel c on bits 10c+9:10c, signed       |
++---------------------+-----+-------+----------+-------------------------------------------+
+| smp_seg_sync        | in  | 8     | core_clk | first sample of a segment                 |
++---------------------+-----+-------+----------+-------------------------------------------+
+| smp_field_sync      | in  | 8     | core_clk | with smp_seg_sync: a field sync segment   |
++---------------------+-----+-------+----------+-------------------------------------------+
+| rs_valid            | out | 1     | core_clk | a byte is offered                         |
++---------------------+-----+-------+----------+-------------------------------------------+
+| rs_data             | out | 8     | core_clk | the byte                                  |
++---------------------+-----+-------+----------+-------------------------------------------+
+| rs_channel          | out | 3     | core_clk | its channel                               |
++---------------------+-----+-------+----------+-------------------------------------------+
+| rs_sop              | out | 1     | core_clk | first byte of a 207-byte block            |
++---------------------+-----+-------+----------+-------------------------------------------+
+| rs_ready            | in  | 1     | core_clk | the decoder takes the byte                |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_hsel            | in  | 1     | hclk     | AHB-Lite slave select                     |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_haddr           | in  | 12    | hclk     | byte address                              |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_htrans          | in  | 2     | hclk     |                                           |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_hwrite          | in  | 1     | hclk     |                                           |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_hsize           | in  | 3     | hclk     | only 3'b010 (word) is supported           |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_hwdata          | in  | 32    | hclk     |                                           |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_hready          | in  | 1     | hclk     |                                           |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_hreadyout       | out | 1     | hclk     |                                           |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_hrdata          | out | 32    | hclk     |                                           |
++---------------------+-----+-------+----------+-------------------------------------------+
+| ahb_hresp           | out | 1     | hclk     | 1 is ERROR                                |
++---------------------+-----+-------+----------+-------------------------------------------+
+
+Samples
+~~~~~~~
+
+A sample of channel c is taken at a rising edge of ``core_clk`` where
+``smp_valid[c]`` is high. The sample ports have no back-pressure. The nominal
+rate is 10.762 Msymbol/s a channel, about one sample in 10.92 cycles. The
+input buffer of a channel absorbs a rate up to 0.5% above nominal
+indefinitely. Framing, overflow and early segment syncs follow the
+specification's segment framing rules.
+
+Byte link
+~~~~~~~~~
+
+A byte moves at a rising edge of ``core_clk`` where ``rs_valid`` and
+``rs_ready`` are both high. While ``rs_valid`` is high and ``rs_ready`` low,
+``rs_data``, ``rs_channel`` and ``rs_sop`` hold. The link's outputs change only
+at clock edges, in reset too. ``rs_ready`` may be low for at most 120
+consecutive cycles and must be high in at least half of the cycles of any
+1,024-cycle window. Bytes of one channel leave in order, and bytes of
+different channels are interleaved round-robin, so their relative order is
+free. A block cut short by a core reset is incomplete, and the next byte of
+that channel after the reset is from a later block.
+
+Registers
+---------
+
+Registers are 32 bits wide, on word addresses, and accessed with ``hsize`` of
+3'b010 only. Another size is answered with ERROR. The slave has no wait
+states. A read of an unused address returns 0 and a write to one is ignored,
+both with OKAY. Counters wrap.
+
++--------+-------------+-----+---------------------------------------------+--------------+
+| offset | name        | acc | fields                                      | reset        |
++========+=============+=====+=============================================+==============+
+| 0x000  | ID          | RO  | 31:16 = 0x8B5D, 15:8 channels (8), 7:0      | 0x8B5D_0801  |
+|        |             |     | revision (1)                                |              |
++--------+-------------+-----+---------------------------------------------+--------------+
+| 0x004  | STATUS      | RO  | 0 CORE_READY (core domain out of reset and  | 0            |
+|        |             |     | RAM clear finished), 1 ALL_IDLE (every      |              |
+|        |             |     | slice idle and drained), 2 CFG_PENDING (a   |              |
+|        |             |     | configuration transfer is under way)        |              |
++--------+-------------+-----+---------------------------------------------+--------------+
+| 0x010  | BIST_CTRL   | WO  | 0 START                                     | 0            |
++--------+-------------+-----+---------------------------------------------+--------------+
+| 0x014  | BIST_STATUS | RO  | 0 BUSY, 1 DONE, 2 FAIL (any RAM), 23:4 fail | 0            |
+|        |             |     | flag of RAM r of slice k on bit 4 + 5k + r  |              |
+|        |             |     | (r: 0 ibuf, 1 ctx, 2 to 4 dint 0 to 2)      |              |
++--------+-------------+-----+---------------------------------------------+--------------+
+| 0x020  | SWITCH_k    | RO  | 7:0 cycles of the last switch, 15:8 most    | 0            |
+| + 4k   |             |     | cycles since reset, of slice k              |              |
++--------+-------------+-----+---------------------------------------------+--------------+
+| 0x100  | CFG_c       | RW  | 0 ENABLE, 7:4 MU_FF, 11:8 MU_FB             | 0x0000_0880  |
+| + 16c  |             |     |                                             |              |
++--------+-------------+-----+---------------------------------------------+--------------+
+| 0x104  | SEGMENTS_c  | RO  | 15:0 segments equalized                     | 0            |
+| + 16c  |             |     |                                             |              |
++--------+-------------+-----+---------------------------------------------+--------------+
+| 0x108  | EVENTS_c    | RO  | 7:0 input overflows, 15:8 discarded         | 0            |
+| + 16c  |             |     | segments (early sync or overflow), 23:16    |              |
+|        |             |     | bytes dropped at the FIFO                   |              |
++--------+-------------+-----+---------------------------------------------+--------------+
+
+Configuration
+~~~~~~~~~~~~~
+
+A write to ``CFG_c`` updates the register at once and answers OKAY. The
+register file then sends the whole configuration of the eight channels to
+the core domain as one held vector. A write that lands while a transfer is
+under way is sent by the next transfer, so the core domain always ends with
+the last value written, though an intermediate value may be skipped. A
+transfer completes within 12 ``hclk`` cycles plus 4 ``core_clk`` cycles.
+``STATUS.CFG_PENDING`` is high from the write until the transfer that carries
+it has completed. A channel's step shifts take effect at its next segment
+run, its enable at its next sample.
+
+A write to ``CFG_c`` is answered with ERROR, and changes nothing, while the
+core domain is in reset or has not finished its RAM clear
+(``STATUS.CORE_READY`` = 0), and when it would set ENABLE while a BIST run is
+in progress.
+
+Status
+~~~~~~
+
+The core domain sends all counters and flags to the register file as one
+held vector, again and again. A read returns the latest complete vector, so
+a value read while its source changes is either the old or the new one,
+never a mix. A read lags the core by at most 16 ``hclk`` cycles plus 4
+``core_clk`` cycles.
+
+Memory BIST
+~~~~~~~~~~~
+
+A write of 1 to ``BIST_CTRL.START`` answers OKAY and starts a run only when
+every ``CFG_c.ENABLE`` is 0, ``CFG_PENDING`` is 0, and ``STATUS`` shows
+``CORE_READY`` and ``ALL_IDLE``, and no run is in progress. Otherwise it
+answers ERROR and changes nothing. ``BUSY`` is set from the start until the
+run and the slices' restart have finished. ``DONE`` is then set, and ``FAIL``
+and the flags hold the result until the next start.
+
+Resets
+~~~~~~
+
++--------------------+-------------------------------------------------------+
+| event              | what is seen                                          |
++====================+=======================================================+
+| core_rst_n alone   | The link's output stage is cleared at the second      |
+|                    | clock edge after assertion, the rest of the core      |
+|                    | domain one edge later. ``rs_valid`` stays low, samples|
+|                    | are ignored, every register returns its reset value,  |
+|                    | and writes to CFG are answered with ERROR. After      |
+|                    | release the slices clear their RAMs (512 cycles), then|
+|                    | CORE_READY rises and channels can be enabled.         |
++--------------------+-------------------------------------------------------+
+| hresetn alone      | The AHB interface returns to idle. Configuration,     |
+|                    | counters and the core domain are unchanged, and bytes |
+|                    | keep flowing. A transfer whose data phase was cut by  |
+|                    | the reset has no effect.                              |
++--------------------+-------------------------------------------------------+
+| first cycle after  | A transfer whose address phase is in the first        |
+| hresetn rises      | ``hclk`` cycle after release is accepted and completed|
+|                    | normally.                                             |
++--------------------+-------------------------------------------------------+
+| first cycle after  | A sample in the first cycle after release is ignored, |
+| core_rst_n rises   | as every sample is until CORE_READY and the channel's |
+|                    | enable. ``rs_valid`` is low.                          |
++--------------------+-------------------------------------------------------+
+
+Concurrent cases
+~~~~~~~~~~~~~~~~
+
++-----------------------------------+---------------------------------------------+
+| case                              | outcome                                     |
++===================================+=============================================+
+| CFG write while a transfer is     | the register takes the value at once, the   |
+| under way                         | next transfer carries it                    |
++-----------------------------------+---------------------------------------------+
+| status read while its source      | old or new value, never a mix               |
+| changes                           |                                             |
++-----------------------------------+---------------------------------------------+
+| several FIFOs hold bytes in one   | round-robin from the channel after the one  |
+| cycle                             | served last, one byte a cycle               |
++-----------------------------------+---------------------------------------------+
+| ``rs_ready`` low                  | the byte holds, FIFOs fill, a full FIFO     |
+|                                   | drops new bytes and counts them             |
++-----------------------------------+---------------------------------------------+
+| BIST start during traffic         | ERROR, nothing changes                      |
++-----------------------------------+---------------------------------------------+
+| enable while BIST runs            | ERROR, nothing changes                      |
++-----------------------------------+---------------------------------------------+
+| segment complete during a context | queued, run after the switch in the order   |
+| switch                            | of the scheduling rule                      |
++-----------------------------------+---------------------------------------------+
+| samples of both channels of a     | both are accepted                           |
+| slice in one cycle                |                                             |
++-----------------------------------+---------------------------------------------+
+
+Slice ports
+-----------
+
+Every slice port is on the north edge and in the ``core_clk`` domain. Every
+input is registered inside the slice except ``core_rst_n``, ``scan_en`` and
+``test_mode``, which go straight to the reset tree and the scan and test
+enables. Every output comes from a flop. Channel 0 of the slice is its even
+channel.
+
++---------------------+-----+-------+----------------------------------------------+
+| port                | dir | width | function                                     |
++=====================+=====+=======+==============================================+
+| core_clk            | in  | 1     |                                              |
++---------------------+-----+-------+----------------------------------------------+
+| core_rst_n          | in  | 1     | from the top's reset with delayed assertion  |
++---------------------+-----+-------+----------------------------------------------+
+| test_mode, scan_en  | in  | 1     |                                              |
++---------------------+-----+-------+----------------------------------------------+
+| scan_in, scan_out   | i/o | 4     |                                              |
++---------------------+-----+-------+----------------------------------------------+
+| smp_valid           | in  | 2     | as at the top, for the slice's two channels  |
++---------------------+-----+-------+----------------------------------------------+
+| smp_data            | in  | 20    |                                              |
++---------------------+-----+-------+----------------------------------------------+
+| smp_seg_sync        | in  | 2     |                                              |
++---------------------+-----+-------+----------------------------------------------+
+| smp_field_sync      | in  | 2     |                                              |
++---------------------+-----+-------+----------------------------------------------+
+| byte_valid          | out | 2     | one byte of channel 0 or 1; at most one byte |
+|                     |     |       | in 8 cycles on each                          |
++---------------------+-----+-------+----------------------------------------------+
+| byte_data           | out | 16    | channel 0 on 7:0                             |
++---------------------+-----+-------+----------------------------------------------+
+| byte_sop            | out | 2     | first byte of a block                        |
++---------------------+-----+-------+----------------------------------------------+
+| cfg_enable          | in  | 2     |                                              |
++---------------------+-----+-------+----------------------------------------------+
+| cfg_mu_ff           | in  | 8     | channel 0 on 3:0                             |
++---------------------+-----+-------+----------------------------------------------+
+| cfg_mu_fb           | in  | 8     |                                              |
++---------------------+-----+-------+----------------------------------------------+
+| sts_segment         | out | 2     | pulse: a segment run of the channel ended    |
++---------------------+-----+-------+----------------------------------------------+
+| sts_overflow        | out | 2     | pulse: input overflow                        |
++---------------------+-----+-------+----------------------------------------------+
+| sts_discard         | out | 2     | pulse: a segment was discarded               |
++---------------------+-----+-------+----------------------------------------------+
+| sts_switch_done     | out | 1     | pulse: a context switch ended                |
++---------------------+-----+-------+----------------------------------------------+
+| sts_switch_cycles   | out | 8     | its length, valid with the pulse             |
++---------------------+-----+-------+----------------------------------------------+
+| sts_idle            | out | 1     | no segment buffered or running, byte path    |
+|                     |     |       | empty, no BIST restart under way             |
++---------------------+-----+-------+----------------------------------------------+
+| sts_ready           | out | 1     | the RAM clear after reset or BIST finished   |
++---------------------+-----+-------+----------------------------------------------+
+| bist_en             | in  | 1     | RAMs on their BIST ports                     |
++---------------------+-----+-------+----------------------------------------------+
+| bist_addr           | in  | 9     | broadcast address                            |
++---------------------+-----+-------+----------------------------------------------+
+| bist_write          | in  | 1     | write the pattern                            |
++---------------------+-----+-------+----------------------------------------------+
+| bist_read           | in  | 1     | read and compare with the pattern            |
++---------------------+-----+-------+----------------------------------------------+
+| bist_pattern        | in  | 1     | solid background bit                         |
++---------------------+-----+-------+----------------------------------------------+
+| bist_fail           | out | 5     | sticky fail flag a RAM, cleared when bist_en |
+|                     |     |       | rises                                        |
++---------------------+-----+-------+----------------------------------------------+
+
+The slice restarts as after a reset when ``bist_en`` falls.

@@ -1,0 +1,521 @@
+Eight-channel 8-VSB equalizer and trellis decoder
+=================================================
+
+The ``demod`` block equalizes and decodes eight ATSC 8-VSB channels in the
+receive ASIC of a cable headend transcoder. It is built in IHP SG13G2 and
+clocked at 117.5 MHz (8.51 ns). Four identical slices (``demod_slice``) each
+time-share one decision-feedback equalizer and one trellis decoder between two
+channels. The top holds the input distribution, the AHB-Lite register file,
+the byte merge onto one link to the Reed-Solomon decoder, and the memory BIST
+controller.
+
+Slice k serves channels 2k and 2k+1. Inside a slice the data flows from the
+sample ports through the input buffer, the equalizer and slicer, the trellis
+decoder, byte packing and the convolutional deinterleaver to the byte port.
+The ports, registers and concurrent cases are specified in the interface
+description (doc/interface.rst). This document gives the function exactly
+enough for the reference model (model/) to be bit-exact, and derives the main
+sizes.
+
+All arithmetic below is two's complement. ``a >>> s`` is an arithmetic shift
+right (rounding toward minus infinity). ``sat16`` clamps to [-32768, 32767].
+
+Symbols and levels
+------------------
+
+A symbol is one of eight levels, coded by three bits ``L = Z2 Z1 Z0`` as in
+the standard's symbol mapper. The level value is ``d = 2L - 7``, so code 0 is
+-7 and code 7 is +7. Samples are 10-bit signed integers in which level d is
+nominally ``64 d`` (full scale is +-448). The equalizer works in Q6 sample
+units, in which level d is ``4096 d``.
+
+Segments and fields
+-------------------
+
+A segment is 832 symbols. Positions 0 to 3 carry the segment sync (+5, -5,
+-5, +5). In a data segment, positions 4 to 831 carry 828 trellis-coded data
+symbols. A field sync segment is marked at the sample port by
+``smp_field_sync`` together with ``smp_seg_sync`` on its first sample. Its
+positions 4 to 514 carry the PN511 sequence, and the rest of it is not used.
+A field holds one field sync segment and 312 data segments.
+
+Segment framing
+~~~~~~~~~~~~~~~
+
+Each channel's samples are framed by ``slice_input`` as follows. A sample is
+accepted only while the channel is enabled and its core domain is out of
+reset.
+
+1. A sample with ``smp_seg_sync`` starts a new segment. A segment that was
+   still incomplete is discarded, and the new one starts at this sample.
+2. After 832 samples the segment is complete and is queued for the
+   equalizer. Further samples without ``smp_seg_sync`` are ignored.
+3. Samples before the first ``smp_seg_sync`` after reset or after the
+   channel is enabled are ignored.
+4. A sample that finds the channel's buffer full is dropped, and the segment
+   under way is discarded (input overflow). Samples are then ignored until
+   the next ``smp_seg_sync``.
+5. Disabling a channel discards the segment under way at once. Complete
+   segments still in the buffer are equalized and decoded as usual.
+
+A segment that follows a discarded one, or that is the first after reset, a
+BIST run or enabling the channel, is marked as following a gap. The
+equalizer's context runs on across a gap. The trellis decoder stops at a gap
+and restarts at the next field sync (see Trellis decoder).
+
+The stream of a channel is the sequence of samples of its complete
+segments, in order. Everything below is defined on that stream, so it is
+independent of when the slice runs the segments.
+
+Equalizer
+---------
+
+Let ``x[n]`` be the n-th sample of the channel's stream (n = 0 for the first
+sample after reset or a BIST run). Samples before the first are 0. The
+equalizer has 24 feedforward taps ``f[k]`` (k = 0 to 23) and 48 feedback taps
+``b[j]`` (j = 1 to 48), all 16-bit signed in Q2.14 (1.0 is 16384). The
+feedback line holds the references ``r[m]`` of earlier symbols as signed
+level values, with value 0 before the first symbol.
+
+Output
+~~~~~~
+
+For every n the equalizer forms, modulo 2**20 as a 20-bit signed number::
+
+    y[n] = sum(k=0..23)  (f[k] * x[n-k]) >>> 8
+         + sum(j=1..48)  (b[j] * r[n-j]) >>> 2
+
+Each product is shifted on its own, before it is added. ``y[n]`` estimates the
+symbol at stream position ``n - 16`` (feedforward tap 16 is the main tap), so
+it takes the position, segment kind and gap mark of sample ``x[n-16]``. The
+first 16 outputs after reset or a BIST run belong to no position and are not
+passed to the trellis decoder.
+
+Slicer and reference
+~~~~~~~~~~~~~~~~~~~~
+
+The decision is ``q = clamp(y[n] >>> 13, -4, 3)``, as code ``L = q + 4`` and
+value ``d[n] = 2q + 1``. The thresholds are therefore 0, +-8192, +-16384 and
++-24576.
+
+The reference ``r[n]`` is the training symbol where the position of ``y[n]``
+holds a known symbol, and ``d[n]`` otherwise. Known symbols are positions 0 to
+3 of every segment (+5, -5, -5, +5) and positions 4 to 514 of a field sync
+segment (PN511). The reference enters the feedback line, so the feedback
+taps see training symbols during training. The error is::
+
+    e[n] = y[n] - 4096 * r[n]
+
+computed without overflow. Only its sign is used, with ``e[n] = 0`` counted
+as positive.
+
+PN511
+~~~~~
+
+The training sequence comes from a 9-bit register ``p[8:0]`` loaded with
+``9'b010000000`` at position 4 of each field sync segment. For each of the
+511 positions the symbol is +5 when ``p[8]`` is 1 and -5 when it is 0, and
+then ``p`` becomes ``{p[7:0], p[8]^p[6]^p[5]^p[3]^p[2]^p[0]}``. This is the
+generator that the model and the RTL share. It has not been compared with the
+standard's printed sequence.
+
+Tap update
+~~~~~~~~~~
+
+The taps are adapted by sign-error LMS, one symbol late: the taps used for
+``y[n]`` include the updates from every error up to ``e[n-2]``. With
+``s = +1`` for ``e[n-2] >= 0`` and ``s = -1`` otherwise, the step from
+``y[n-1]`` to ``y[n]`` applies, for n >= 2::
+
+    f[k] = sat16(f[k] - s * (x[n-2-k] >>> mu_ff))
+    b[j] = sat16(b[j] - s * ((64 * r[n-2-j]) >>> mu_fb))
+
+``mu_ff`` and ``mu_fb`` are the channel's step shifts (0 to 15) from the
+register file. The value 15 freezes the taps of that kind. The slice takes
+both at the start of each segment run, so they are constant within a
+segment. 0 is the largest step.
+
+Reset state
+~~~~~~~~~~~
+
+After reset or a BIST run every tap is 0 except ``f[16] = 16384``, and the
+delay lines hold 0.
+
+Soft output
+~~~~~~~~~~~
+
+The trellis decoder receives ``v[n] = clamp(y[n] >>> 9, -128, 127)``, in
+which level d is nominally ``8 d``, for the data symbols of data segments
+only (positions 4 to 831).
+
+Trellis decoder
+---------------
+
+The data symbols of a channel are taken in order and dealt to twelve
+decoders, decoder ``e`` taking data symbols ``12t + e`` (t = 0, 1, ...) counted
+from the decoder's start. Since a segment holds 69 x 12 data symbols, data
+symbol 0 of every segment goes to decoder 0. Step t of decoder e is its
+data symbol ``12t + e``.
+
+Code
+~~~~
+
+Each decoder follows the standard's encoder. ``Z2`` is the precoded bit,
+``Y2 = X2 ^ Y2'`` where ``Y2'`` is the same encoder's previous Y2. ``Z1 =
+X1``. The 4-state code has state ``(s1, s0)``, numbered ``2 s1 + s0``. Its
+outputs are ``Z1 = u`` and ``Z0 = s0``, and its next state is ``(u ^ s0,
+s1)`` for input bit u. Next state ``N = (n1, n0)`` therefore has the
+predecessors ``P = 2 n0 + c`` for c = 0 and 1, on branches with ``Z1 = n1 ^ c``
+and ``Z0 = c``.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+A branch ``(Z1, Z0)`` has the two levels ``A = 8 (2 (2 Z1 + Z0) - 7)`` (Z2 = 0)
+and ``B = A + 64`` (Z2 = 1). For soft input v::
+
+    metric = min(|v - A|, |v - B|)
+    z2     = 1 when |v - B| < |v - A|, else 0
+
+Add, compare, select
+~~~~~~~~~~~~~~~~~~~~
+
+Path metrics are 10-bit unsigned, ``PM[0..3]``. For each next state N the two
+candidates are ``PM[P] + metric`` for c = 0 and c = 1. The smaller wins, and
+c = 0 wins a tie. The winning c and the winning branch's z2 are the state's
+survivor bits. With ``m`` the smallest of the four winners, the new metric is
+``min(winner - m, 1023)``.
+
+Traceback
+~~~~~~~~~
+
+After step t of decoder e, where ``t mod 8 = 7`` and ``t >= 23``, the decoder
+traces back 24 steps. It starts from the state with the smallest metric after
+step t (the lowest number on a tie). At each step k from t down to t - 23,
+with current state ``N = (n1, n0)`` and survivor bits c and z2 of N at step k,
+the decoded bits of step k are ``Z1 = n1 ^ c`` and ``Z2 = z2``, and the state
+becomes ``2 n0 + c``. Steps t - 23 to t - 16 are output. Each step is output
+once, so the decoding delay is 16 to 23 steps.
+
+The postcoder gives ``X2 = Z2 ^ Z2'`` with ``Z2'`` the decoded Z2 of the same
+decoder's previous step (0 before step 0). ``X1 = Z1``.
+
+Start and stop
+~~~~~~~~~~~~~~
+
+After reset or a BIST run the decoder waits. At the first data symbol of the
+first data segment that follows a field sync segment, it starts with every
+path metric, step count and postcoder bit at 0. At the first symbol of a
+segment that follows a gap it stops, drops every step not yet output, and
+waits again. Field sync segments that arrive while the decoder runs change
+nothing, because a field of 312 data segments is a whole number of decoder
+blocks and byte groups.
+
+Byte order
+----------
+
+Four consecutive steps of one decoder make one byte, the first step in bits
+7 and 6 (X2 then X1) and the last in bits 1 and 0. Byte ``j = 12 m + e`` of the
+channel's byte stream is made of steps ``4m`` to ``4m+3`` of decoder e. Bytes are
+released in order of j, in groups of 24 (the two bytes of each decoder from
+one traceback round). A group that is incomplete when the decoder stops is
+dropped. The byte count j is taken from the decoder's start. A field holds
+64,584 bytes (312 x 207), which is a multiple of 12, 24 and 52. This byte
+order follows the standard's rule that each byte is coded by one encoder in
+four consecutive steps. Its order of bytes across segment boundaries has not
+been compared with the standard's interleaving table.
+
+Deinterleaver
+-------------
+
+The convolutional byte deinterleaver of each channel has 52 branches. Branch
+i is a FIFO of ``4 (51 - i)`` bytes that moves one place when it receives a
+byte (branch 51 passes its byte straight through). Byte c of the decoded
+stream, counted from the decoder's start, enters branch ``c mod 52``, and the
+byte that leaves that branch is output c. Every FIFO starts full of zeros
+after reset or a BIST run. Branches that miss bytes when the decoder stops
+keep their contents, and the count restarts at branch 0.
+
+Output c is the first byte of a 207-byte block (``byte_sop``) when ``c mod
+207 = 51``. The total delay through interleaver and deinterleaver is
+``51 x 4 x 52 = 10,608`` bytes, and ``10,608 mod 207 = 51``. The first 10,608
+outputs after a start carry the zeros of the cleared memory, so every output
+byte is defined.
+
+Scheduling and context switch
+-----------------------------
+
+``seg_sched`` starts a segment run when the equalizer is idle and either
+channel has a complete segment in the buffer. When both have one, the channel
+that did not run last goes first. A run of the same channel as before starts
+at once. A run of the other channel first saves the outgoing channel's
+context and restores the incoming one's (``ctx_ctrl``), within 100 cycles from
+the end of the previous run to the start of the next. The switch time is
+counted by the slice and reported to the switch-time counters of the register
+file.
+
+The context holds the taps, both delay lines, the decoder's path metrics,
+step counts, postcoder bits and running state, and the deinterleaver's branch
+count. It is about 34 words of 64 bits, saved and restored at one word a
+cycle each through the single-port context RAM. The trellis survivors stay in
+the context RAM in a separate area for each channel, so they are never moved.
+
+Byte merge and link
+-------------------
+
+Each channel's bytes enter a FIFO of 16 bytes (with their ``sop`` flag) in the
+top. An arbiter serves the non-empty FIFOs round-robin, starting after the
+channel served last, and moves one byte a cycle into the output stage while
+the stage can accept it. The link is valid/ready: a byte moves when
+``rs_valid`` and ``rs_ready`` are both high at a clock edge. ``rs_valid`` never
+falls before its byte has moved. A byte that finds its FIFO full is dropped
+and counted.
+
+FIFO depth
+~~~~~~~~~~
+
+The Reed-Solomon decoder is taken to hold ``rs_ready`` low for at most 120
+consecutive cycles, and high for at least half of the cycles in any window
+of 1,024. A slice emits at most one byte every 8 cycles on each channel, so
+one stall adds at most 15 bytes to a FIFO, and 16 entries hold it. Over a
+window of 1,024 cycles the eight channels bring at most 4 x 1,024 / 16 = 256
+bytes at ``LANES`` = 6 (four channels run at a time, one byte per 4 symbols of
+4 cycles), which the 512 free link cycles drain.
+
+Memory BIST
+-----------
+
+``mbist_ctrl`` runs March C- on all 20 RAMs in parallel at ``core_clk``, with
+the address order and data backgrounds::
+
+    up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+
+A solid background (all 0 or all 1 in the word) is used for each element,
+so the broadcast pattern is one bit. Each RAM's collar compares the
+registered read data with the expected pattern one cycle after the data
+register and holds a fail flag. A run takes 10 x 512 accesses plus the guard
+cycles. The RAM wrapper holds ``A_MEN`` low from the cycle before each change
+of ``A_BIST_EN`` to the cycle after, as the RAM's datasheet requires, and
+BIST accesses are made only while the enable has been steady for at least
+one cycle on each side. When a run ends, every slice restarts as after a
+reset: it clears its RAMs and contexts, and every channel's decoder waits
+for a field sync.
+
+A run is started from the register file only while every channel is
+disabled, every slice reports that it is idle with its byte path drained,
+and the RAM clear after reset has finished. Otherwise the start is answered
+with ERROR. Enabling a channel while a run is in progress is answered with
+ERROR too.
+
+Clocks, resets and modes
+------------------------
+
++-------------+---------+------------------------------------------------+
+| clock       | period  | domain                                         |
++=============+=========+================================================+
+| core_clk    | 8.51 ns | slices, input distribution, merge, BIST        |
+|             |         | controller, core side of the crossings         |
++-------------+---------+------------------------------------------------+
+| hclk        | 10.0 ns | AHB-Lite interface and register file,          |
+|             |         | asynchronous to core_clk                       |
++-------------+---------+------------------------------------------------+
+| scan_clk    | 40.0 ns | every flop in scan shift and capture           |
++-------------+---------+------------------------------------------------+
+
+A clock mux (``clock_mux``) at the root of each functional clock selects
+``scan_clk`` when ``test_mode`` is high. Setup uncertainty is 0.255 ns and
+hold uncertainty 0.05 ns on every clock. Setup and hold are closed at the
+slow corner (1.08 V, 125 C, max RC) and at the fast corner, with 5% OCV, in
+every mode.
+
++---------+------------------------------------------+------------------+
+| mode    | case analysis                            | clocks timed     |
++=========+==========================================+==================+
+| func    | test_mode = 0, scan_en = 0, BIST enable  | core_clk, hclk   |
+|         | left free so that its own paths are timed|                  |
++---------+------------------------------------------+------------------+
+| shift   | test_mode = 1, scan_en = 1               | scan_clk         |
++---------+------------------------------------------+------------------+
+| capture | test_mode = 1, scan_en = 0               | scan_clk         |
++---------+------------------------------------------+------------------+
+| mbist   | test_mode = 0, scan_en = 0, BIST enable  | core_clk, hclk   |
+|         | = 1                                      |                  |
++---------+------------------------------------------+------------------+
+
+The capture mode times the paths between the former ``core_clk`` and
+``hclk`` domains, which both run on ``scan_clk`` during capture, for setup
+and hold at both corners.
+
+Resets
+~~~~~~
+
+``core_rst_n`` resets the core domain and ``hresetn`` the AHB interface. The
+chip's reset controller asserts each asynchronously and releases it
+synchronously to its own clock, so the block takes each directly in its own
+domain and times its release by recovery and removal checks. Either reset
+can be asserted alone.
+
+In the top, each reset's assertion is also sampled by a two-flop chain on its
+own clock. The link's output stage (``rs_valid``, ``rs_data``, ``rs_channel``,
+``rs_sop``) is cleared synchronously from the second flop, and the
+asynchronous reset of the rest of the core domain is the OR of
+``core_rst_n`` and the third flop, so it asserts one cycle after the output
+stage has been cleared and releases at once. A byte on the link is therefore
+either transferred whole or not at all. In the same way the AHB interface's
+data-phase flops, which drive configuration writes, are reset by
+``hresetn`` ORed with its two-flop copy on ``hclk``, so that their reset
+asserts right after a clock edge.
+
+The configuration and status registers and both sides of ``cfg_sync`` are
+reset by ``core_rst_n``, which reaches the ``hclk`` side through a
+``reset_sync`` that passes its input straight through in ``test_mode``. A
+fabric reset alone therefore leaves the configuration unchanged.
+
+Crossings
+~~~~~~~~~
+
+Crossings use only ``sync_2ff``, ``reset_sync`` and held-data handshakes, all
+in the top, so no slice port is asynchronous. Configuration moves to the core
+domain as a held vector with a toggle, and status moves back the same way.
+
+Test
+----
+
+Every flop is a scan flop. Each slice has four chains and the top four more,
+stitched by location after the first global placement, with lock-up latches
+where a chain passes between clock trees. Every clock gate's test enable is
+on ``scan_en``. No chain ends on a synchronizer's first stage. The scan ports
+stand in the RTL of both levels, with outputs tied low until the chains are
+stitched.
+
+Sizes and margins
+-----------------
+
+Cycles a symbol and busy fraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane handles one feedforward and two feedback taps a cycle, so a symbol
+takes ``C = 24 / LANES`` cycles (48 feedback taps need the same number). A
+segment takes 832 C cycles, and a slice runs one segment of each channel
+with two switches in a segment period of 832 / 10.762 MHz = 77.31 us, which
+is 9,084 cycles.
+
++-------+---+-----------------+-------------------------+------+
+| LANES | C | segment, cycles | two segments and        | busy |
+|       |   |                 | two switches, cycles    |      |
++=======+===+=================+=========================+======+
+| 6     | 4 | 3,328           | 6,856                   | 75.5%|
++-------+---+-----------------+-------------------------+------+
+| 8     | 3 | 2,496           | 5,192                   | 57%  |
++-------+---+-----------------+-------------------------+------+
+
+Seven lanes also take four cycles a symbol, so only 6 and 8 are used.
+
+Input buffer
+~~~~~~~~~~~~
+
+Each channel has 256 words of six samples (1,536 samples). A segment starts
+on a word boundary and takes 139 words. A channel waits at most one segment
+of its partner and one switch, 3,428 cycles at C = 4, in which 314 samples
+(53 words) arrive at 10.92 cycles a sample. The worst occupancy is one
+complete segment, the segment being written, and that wait: 139 + 53 + 53 =
+245 words at most, against 256. A silent partner never delays a channel,
+because ``seg_sched`` runs whichever channel has a segment. With a partner
+faster by 0.1%, the peak stays the same, because every complete segment is
+run within one partner segment.
+
+Context
+~~~~~~~
+
++--------------------------------------+-------+
+| item                                 | bits  |
++======================================+=======+
+| 72 taps of 16 bits                   | 1,152 |
++--------------------------------------+-------+
+| feedforward line, 26 samples         | 260   |
++--------------------------------------+-------+
+| feedback line, 50 references (4 bit) | 200   |
++--------------------------------------+-------+
+| position and training state          | 32    |
++--------------------------------------+-------+
+| 48 path metrics of 10 bits           | 480   |
++--------------------------------------+-------+
+| step count, postcoder, decoder state | 48    |
++--------------------------------------+-------+
+| deinterleaver count                  | 16    |
++--------------------------------------+-------+
+
+That is 2,188 bits, 35 words. A switch writes 35 words and reads 35, so
+with two cycles a word and the RAM's read latency it ends within 80 cycles.
+
+Deinterleaver memory
+~~~~~~~~~~~~~~~~~~~~
+
+The branches of one channel hold ``4 x (0 + 1 + ... + 51) = 5,304`` bytes, two
+channels 10,608. The three deinterleaver RAMs hold 3 x 512 x 8 = 12,288 bytes,
+written with byte masks. The rest holds the branch pointers.
+
+Survivors
+~~~~~~~~~
+
+A decoder step leaves 8 survivor bits (c and z2 for each state). Each
+decoder keeps 32 steps, four words of eight steps, written one byte at a
+time. A traceback at step t reads the three words that hold steps t - 23 to
+t, while step t + 1 goes to the fourth. Twelve decoders take 48 words a
+channel.
+
+IR drop split
+~~~~~~~~~~~~~
+
+The limit is 2% of 1.2 V (24 mV) at 1.25 times the power of the workload, so
+1.6% at the power that sign-off computes. The two levels' drops add at a
+slice cell, so each level gets 0.8%. The slice's IR run is fed only at the
+strap ends where the top's own TopMetal2 buses join its straps. Any TopMetal2
+strap that crosses a slice between those buses is modelled as a conductor,
+never as a source, since its current comes through the same slice straps.
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area over the core area less the RAMs, their
+halos and pin channels, measured after scan insertion. A RAM is 784.48 x
+191.34 um. The slice is about 990 um wide, and its height comes from the
+north strip (two RAMs and one 80 um pin channel), the south strip (three RAMs
+and two pin channels) and the logic region at 53%. The die is four slices in
+a row with channels of at most 25 um, under a band of top logic at 58%, in
+the ratio 2:1.
+
+Floorplan
+---------
+
+The die is twice as wide as it is tall. The top's band runs along the north
+edge, with ``input_dist`` at its west end beside the sample pins,
+``ahb_regs``, ``cfg_sync`` and ``mbist_ctrl`` in the middle under the AHB
+pins, and ``byte_merge`` at its east end beside the link pins. The four
+slices stand below it in a row, west to east, in orientation R0.
+
+In a slice, a north strip stacks ``u_ctx_ram`` (facing the logic) over
+``u_ibuf_ram``, and a south strip stacks the three deinterleaver RAMs with
+``u_dint_ram0`` facing the logic. A RAM that faces another RAM or the slice
+edge gets a pin channel of about 80 um for its data-out flops. The logic
+region holds the lanes and the tap file at its centre, with ``trellis_dec``
+and ``deinterleaver`` toward the south strip. The slice's signal pins lie on
+its north edge above the column beside the north strip.
+
+Slices route on Metal1 to TopMetal1, with their grid on Metal5 (horizontal,
+crossing the RAMs' Metal4 supply pins) and TopMetal1 (vertical), and their
+supply pins on TopMetal1. The top routes signals up to TopMetal1 and adds
+TopMetal2 for power. The top's only supply pins are three TopMetal2 taps of
+each net on the north edge and three on the south.
+
+Clock tree
+----------
+
+``core_clk`` enters at the middle of the north edge. A balanced trunk along
+the band reaches the four slice clock pins and the band's flops. Each slice
+builds its own tree with clock gates on the equalizer datapath, the trellis
+decoder and the deinterleaver. From the top's clock input to every slice
+flop, skew is at most 0.7 ns and insertion delay at most 5.1 ns. The RAM clock
+pins are scheduled 0.5 to 0.8 ns ahead of their flops, which helps the read
+paths (clock to data out is 6.4 to 6.7 ns at the slow corner) and the RAM
+inputs' hold time of about 1 ns.
