@@ -249,10 +249,13 @@ Scheduling and context switch
 channel has a complete segment in the buffer. When both have one, the channel
 that did not run last goes first. A run of the same channel as before starts
 at once. A run of the other channel first saves the outgoing channel's
-context and restores the incoming one's (``ctx_ctrl``), within 100 cycles from
-the end of the previous run to the start of the next. The switch time is
-counted by the slice and reported to the switch-time counters of the register
-file.
+context and restores the incoming one's (``ctx_ctrl``) within 100 cycles. The
+switch time runs from the cycle in which the outgoing channel's equalizer
+output and last traceback have finished to the cycle in which the incoming
+channel's first sample enters the equalizer. It is counted by the slice and
+reported to the switch-time counters of the register file. Byte packing and
+the deinterleaver keep both channels' state of their own, so they may still
+be emptying the outgoing channel's last bytes during the switch.
 
 The context holds the taps, both delay lines, the decoder's path metrics,
 step counts, postcoder bits and running state, and the deinterleaver's branch
