@@ -59,7 +59,8 @@ reset.
    segments still in the buffer are equalized and decoded as usual.
 
 A segment that follows a discarded one, or that is the first after reset, a
-BIST run or enabling the channel, is marked as following a gap. The
+BIST run or enabling the channel, is marked as following a gap. An input
+overflow always marks a gap, even when no segment was under way. The
 equalizer's context runs on across a gap. The trellis decoder stops at a gap
 and restarts at the next field sync (see Trellis decoder).
 
@@ -89,7 +90,8 @@ Each product is shifted on its own, before it is added. ``y[n]`` estimates the
 symbol at stream position ``n - 16`` (feedforward tap 16 is the main tap), so
 it takes the position, segment kind and gap mark of sample ``x[n-16]``. The
 first 16 outputs after reset or a BIST run belong to no position and are not
-passed to the trellis decoder.
+passed to the trellis decoder. They are sliced as usual, their decisions enter
+the feedback line, and their errors update the taps.
 
 Slicer and reference
 ~~~~~~~~~~~~~~~~~~~~
@@ -131,9 +133,10 @@ The taps are adapted by sign-error LMS, one symbol late: the taps used for
     b[j] = sat16(b[j] - s * ((64 * r[n-2-j]) >>> mu_fb))
 
 ``mu_ff`` and ``mu_fb`` are the channel's step shifts (0 to 15) from the
-register file. The value 15 freezes the taps of that kind. The slice takes
-both at the start of each segment run, so they are constant within a
-segment. 0 is the largest step.
+register file. The value 15 freezes the taps of that kind (no update at all).
+The slice takes both at the start of each segment run, so they are constant
+within a segment, and the update that precedes ``y[n]`` uses the shifts of
+the run that computes ``y[n]``. 0 is the largest step.
 
 Reset state
 ~~~~~~~~~~~
@@ -146,7 +149,9 @@ Soft output
 
 The trellis decoder receives ``v[n] = clamp(y[n] >>> 9, -128, 127)``, in
 which level d is nominally ``8 d``, for the data symbols of data segments
-only (positions 4 to 831).
+only (positions 4 to 831). Positions 515 to 831 of a field sync segment are
+equalized and sliced, and their decisions enter the feedback line, but they
+are not decoded.
 
 Trellis decoder
 ---------------
@@ -203,11 +208,12 @@ decoder's previous step (0 before step 0). ``X1 = Z1``.
 Start and stop
 ~~~~~~~~~~~~~~
 
-After reset or a BIST run the decoder waits. At the first data symbol of the
-first data segment that follows a field sync segment, it starts with every
+After reset or a BIST run the decoder waits. A field sync segment arms it,
+and at the first data symbol of the next data segment it starts with every
 path metric, step count and postcoder bit at 0. At the first symbol of a
-segment that follows a gap it stops, drops every step not yet output, and
-waits again. Field sync segments that arrive while the decoder runs change
+segment that follows a gap it stops, drops every step not yet output, clears
+the arming and waits again. A field sync segment that follows a gap therefore
+stops the decoder and arms it again. Field sync segments that arrive while the decoder runs change
 nothing, because a field of 312 data segments is a whole number of decoder
 blocks and byte groups.
 
