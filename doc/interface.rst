@@ -12,66 +12,155 @@ Input budgets count from the mean clock arrival at the registers. Where no
 driver or load is given by the chip, every input (clocks included) is driven
 by ``sg13g2_buf_4`` and every output is loaded with 10 fF.
 
-+---------------------+-----+-------+----------+-------------------------------------------+
-| port                | dir | width | clock    | function                                  |
-+=====================+=====+=======+==========+===========================================+
-| core_clk            | in  | 1     |          | core clock, 117.5 MHz                     |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| core_rst_n          | in  | 1     | core_clk | core reset, active low                    |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| hclk                | in  | 1     |          | fabric clock, 100 MHz                     |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| hresetn             | in  | 1     | hclk     | AHB reset, active low                     |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| scan_clk            | in  | 1     |          | scan clock, 25 MHz                        |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| test_mode           | in  | 1     | static   | selects scan_clk at the clock roots       |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| scan_en             | in  | 1     | scan_clk | scan shift enable                         |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| scan_in             | in  | 20    | scan_clk | chain inputs, slice k on bits 4k+3:4k,    |
-|                     |     |       |          | top on 19:16                              |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| scan_out            | out | 20    | scan_clk | chain outputs, same order                 |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| smp_valid           | in  | 8     | core_clk | one sample of channel c on bit c          |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| smp_data            | in  | 80    | core_clk | channel c on bits 10c+9:10c, signed       |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| smp_seg_sync        | in  | 8     | core_clk | first sample of a segment                 |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| smp_field_sync      | in  | 8     | core_clk | with smp_seg_sync: a field sync segment   |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| rs_valid            | out | 1     | core_clk | a byte is offered                         |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| rs_data             | out | 8     | core_clk | the byte                                  |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| rs_channel          | out | 3     | core_clk | its channel                               |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| rs_sop              | out | 1     | core_clk | first byte of a 207-byte block            |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| rs_ready            | in  | 1     | core_clk | the decoder takes the byte                |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_hsel            | in  | 1     | hclk     | AHB-Lite slave select                     |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_haddr           | in  | 12    | hclk     | byte address                              |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_htrans          | in  | 2     | hclk     |                                           |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_hwrite          | in  | 1     | hclk     |                                           |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_hsize           | in  | 3     | hclk     | only 3'b010 (word) is supported           |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_hwdata          | in  | 32    | hclk     |                                           |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_hready          | in  | 1     | hclk     |                                           |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_hreadyout       | out | 1     | hclk     |                                           |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_hrdata          | out | 32    | hclk     |                                           |
-+---------------------+-----+-------+----------+-------------------------------------------+
-| ahb_hresp           | out | 1     | hclk     | 1 is ERROR                                |
-+---------------------+-----+-------+----------+-------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 117.5 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - core_clk
+     - core reset, active low
+   * - hclk
+     - in
+     - 1
+     -
+     - fabric clock, 100 MHz
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - AHB reset, active low
+   * - scan_clk
+     - in
+     - 1
+     -
+     - scan clock, 25 MHz
+   * - test_mode
+     - in
+     - 1
+     - static
+     - selects scan_clk at the clock roots
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - scan shift enable
+   * - scan_in
+     - in
+     - 20
+     - scan_clk
+     - chain inputs, slice k on bits 4k+3:4k, top on 19:16
+   * - scan_out
+     - out
+     - 20
+     - scan_clk
+     - chain outputs, same order
+   * - smp_valid
+     - in
+     - 8
+     - core_clk
+     - one sample of channel c on bit c
+   * - smp_data
+     - in
+     - 80
+     - core_clk
+     - channel c on bits 10c+9:10c, signed
+   * - smp_seg_sync
+     - in
+     - 8
+     - core_clk
+     - first sample of a segment
+   * - smp_field_sync
+     - in
+     - 8
+     - core_clk
+     - with smp_seg_sync: a field sync segment
+   * - rs_valid
+     - out
+     - 1
+     - core_clk
+     - a byte is offered
+   * - rs_data
+     - out
+     - 8
+     - core_clk
+     - the byte
+   * - rs_channel
+     - out
+     - 3
+     - core_clk
+     - its channel
+   * - rs_sop
+     - out
+     - 1
+     - core_clk
+     - first byte of a 207-byte block
+   * - rs_ready
+     - in
+     - 1
+     - core_clk
+     - the decoder takes the byte
+   * - ahb_hsel
+     - in
+     - 1
+     - hclk
+     - AHB-Lite slave select
+   * - ahb_haddr
+     - in
+     - 12
+     - hclk
+     - byte address
+   * - ahb_htrans
+     - in
+     - 2
+     - hclk
+     -
+   * - ahb_hwrite
+     - in
+     - 1
+     - hclk
+     -
+   * - ahb_hsize
+     - in
+     - 3
+     - hclk
+     - only 3'b010 (word) is supported
+   * - ahb_hwdata
+     - in
+     - 32
+     - hclk
+     -
+   * - ahb_hready
+     - in
+     - 1
+     - hclk
+     -
+   * - ahb_hreadyout
+     - out
+     - 1
+     - hclk
+     -
+   * - ahb_hrdata
+     - out
+     - 32
+     - hclk
+     -
+   * - ahb_hresp
+     - out
+     - 1
+     - hclk
+     - 1 is ERROR
+
 
 Samples
 ~~~~~~~
@@ -101,39 +190,62 @@ Registers
 
 Registers are 32 bits wide, on word addresses, and accessed with ``hsize`` of
 3'b010 only. Another size is answered with ERROR. The slave has no wait
-states. A read of an unused address returns 0 and a write to one is ignored,
-both with OKAY. Counters wrap.
+states, except where the outcome of a write depends on its data: a CFG write
+that sets ENABLE during a BIST run and a write of 1 to BIST_CTRL.START take
+one wait state, then OKAY or the two-cycle ERROR. A read of an unused
+address returns 0 and a write to it or to a read-only register is ignored,
+both with OKAY. ``haddr[1:0]`` is ignored. A write of 0 to BIST_CTRL does
+nothing. Counters wrap.
 
-+--------+-------------+-----+---------------------------------------------+--------------+
-| offset | name        | acc | fields                                      | reset        |
-+========+=============+=====+=============================================+==============+
-| 0x000  | ID          | RO  | 31:16 = 0x8B5D, 15:8 channels (8), 7:0      | 0x8B5D_0801  |
-|        |             |     | revision (1)                                |              |
-+--------+-------------+-----+---------------------------------------------+--------------+
-| 0x004  | STATUS      | RO  | 0 CORE_READY (core domain out of reset and  | 0            |
-|        |             |     | RAM clear finished), 1 ALL_IDLE (every      |              |
-|        |             |     | slice idle and drained), 2 CFG_PENDING (a   |              |
-|        |             |     | configuration transfer is under way)        |              |
-+--------+-------------+-----+---------------------------------------------+--------------+
-| 0x010  | BIST_CTRL   | WO  | 0 START                                     | 0            |
-+--------+-------------+-----+---------------------------------------------+--------------+
-| 0x014  | BIST_STATUS | RO  | 0 BUSY, 1 DONE, 2 FAIL (any RAM), 23:4 fail | 0            |
-|        |             |     | flag of RAM r of slice k on bit 4 + 5k + r  |              |
-|        |             |     | (r: 0 ibuf, 1 ctx, 2 to 4 dint 0 to 2)      |              |
-+--------+-------------+-----+---------------------------------------------+--------------+
-| 0x020  | SWITCH_k    | RO  | 7:0 cycles of the last switch, 15:8 most    | 0            |
-| + 4k   |             |     | cycles since reset, of slice k              |              |
-+--------+-------------+-----+---------------------------------------------+--------------+
-| 0x100  | CFG_c       | RW  | 0 ENABLE, 7:4 MU_FF, 11:8 MU_FB             | 0x0000_0880  |
-| + 16c  |             |     |                                             |              |
-+--------+-------------+-----+---------------------------------------------+--------------+
-| 0x104  | SEGMENTS_c  | RO  | 15:0 segments equalized                     | 0            |
-| + 16c  |             |     |                                             |              |
-+--------+-------------+-----+---------------------------------------------+--------------+
-| 0x108  | EVENTS_c    | RO  | 7:0 input overflows, 15:8 discarded         | 0            |
-| + 16c  |             |     | segments (early sync or overflow), 23:16    |              |
-|        |             |     | bytes dropped at the FIFO                   |              |
-+--------+-------------+-----+---------------------------------------------+--------------+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - acc
+     - fields
+     - reset
+   * - 0x000
+     - ID
+     - RO
+     - 31:16 = 0x8B5D, 15:8 channels (8), 7:0 revision (1)
+     - 0x8B5D_0801
+   * - 0x004
+     - STATUS
+     - RO
+     - 0 CORE_READY (core domain out of reset and RAM clear finished), 1 ALL_IDLE (every slice idle and drained), 2 CFG_PENDING (a configuration transfer is under way)
+     - 0
+   * - 0x010
+     - BIST_CTRL
+     - WO
+     - 0 START
+     - 0
+   * - 0x014
+     - BIST_STATUS
+     - RO
+     - 0 BUSY, 1 DONE, 2 FAIL (any RAM), 23:4 fail flag of RAM r of slice k on bit 4 + 5k + r (r: 0 ibuf, 1 ctx, 2 to 4 dint 0 to 2)
+     - 0
+   * - 0x020 + 4k
+     - SWITCH_k
+     - RO
+     - 7:0 cycles of the last switch, 15:8 most cycles since reset, of slice k
+     - 0
+   * - 0x100 + 16c
+     - CFG_c
+     - RW
+     - 0 ENABLE, 7:4 MU_FF, 11:8 MU_FB
+     - 0x0000_0880
+   * - 0x104 + 16c
+     - SEGMENTS_c
+     - RO
+     - 15:0 segments equalized
+     - 0
+   * - 0x108 + 16c
+     - EVENTS_c
+     - RO
+     - 7:0 input overflows, 15:8 discarded segments (early sync or overflow), 23:16 bytes dropped at the FIFO
+     - 0
+
 
 Configuration
 ~~~~~~~~~~~~~
@@ -151,7 +263,8 @@ run, its enable at its next sample.
 A write to ``CFG_c`` is answered with ERROR, and changes nothing, while the
 core domain is in reset or has not finished its RAM clear
 (``STATUS.CORE_READY`` = 0), and when it would set ENABLE while a BIST run is
-in progress.
+in progress. ``ALL_IDLE`` covers the slices, not the merge FIFOs. A START
+clears DONE, FAIL and the flags, which read 0 while BUSY is set.
 
 Status
 ~~~~~~
@@ -175,59 +288,49 @@ and the flags hold the result until the next start.
 Resets
 ~~~~~~
 
-+--------------------+-------------------------------------------------------+
-| event              | what is seen                                          |
-+====================+=======================================================+
-| core_rst_n alone   | The link's output stage is cleared at the second      |
-|                    | clock edge after assertion, the rest of the core      |
-|                    | domain one edge later. ``rs_valid`` stays low, samples|
-|                    | are ignored, every register returns its reset value,  |
-|                    | and writes to CFG are answered with ERROR. After      |
-|                    | release the slices clear their RAMs (512 cycles), then|
-|                    | CORE_READY rises and channels can be enabled.         |
-+--------------------+-------------------------------------------------------+
-| hresetn alone      | The AHB interface returns to idle. Configuration,     |
-|                    | counters and the core domain are unchanged, and bytes |
-|                    | keep flowing. A transfer whose data phase was cut by  |
-|                    | the reset has no effect.                              |
-+--------------------+-------------------------------------------------------+
-| first cycle after  | A transfer whose address phase is in the first        |
-| hresetn rises      | ``hclk`` cycle after release is accepted and completed|
-|                    | normally.                                             |
-+--------------------+-------------------------------------------------------+
-| first cycle after  | A sample in the first cycle after release is ignored, |
-| core_rst_n rises   | as every sample is until CORE_READY and the channel's |
-|                    | enable. ``rs_valid`` is low.                          |
-+--------------------+-------------------------------------------------------+
+``core_rst_n`` must be held low for at least four ``core_clk`` cycles and
+``hresetn`` for at least three ``hclk`` cycles, with the clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - what is seen
+   * - core_rst_n alone
+     - The link's output stage is cleared at the third clock edge after assertion, the rest of the core domain just after that edge. ``rs_valid`` stays low, samples are ignored, every register returns its reset value, and writes to CFG are answered with ERROR. After release the slices clear their RAMs (512 cycles), then CORE_READY rises and channels can be enabled.
+   * - hresetn alone
+     - The AHB interface returns to idle two ``hclk`` edges after assertion. Configuration, counters and the core domain are unchanged, and bytes keep flowing. A write whose data phase ends before that still takes effect, and one held in a wait state has no effect.
+   * - first cycle after hresetn rises
+     - A transfer whose address phase is in the first ``hclk`` cycle after release is accepted and completed normally.
+   * - first cycle after core_rst_n rises
+     - A sample in the first cycle after release is ignored, as every sample is until CORE_READY and the channel's enable. ``rs_valid`` is low.
+
 
 Concurrent cases
 ~~~~~~~~~~~~~~~~
 
-+-----------------------------------+---------------------------------------------+
-| case                              | outcome                                     |
-+===================================+=============================================+
-| CFG write while a transfer is     | the register takes the value at once, the   |
-| under way                         | next transfer carries it                    |
-+-----------------------------------+---------------------------------------------+
-| status read while its source      | old or new value, never a mix               |
-| changes                           |                                             |
-+-----------------------------------+---------------------------------------------+
-| several FIFOs hold bytes in one   | round-robin from the channel after the one  |
-| cycle                             | served last, one byte a cycle               |
-+-----------------------------------+---------------------------------------------+
-| ``rs_ready`` low                  | the byte holds, FIFOs fill, a full FIFO     |
-|                                   | drops new bytes and counts them             |
-+-----------------------------------+---------------------------------------------+
-| BIST start during traffic         | ERROR, nothing changes                      |
-+-----------------------------------+---------------------------------------------+
-| enable while BIST runs            | ERROR, nothing changes                      |
-+-----------------------------------+---------------------------------------------+
-| segment complete during a context | queued, run after the switch in the order   |
-| switch                            | of the scheduling rule                      |
-+-----------------------------------+---------------------------------------------+
-| samples of both channels of a     | both are accepted                           |
-| slice in one cycle                |                                             |
-+-----------------------------------+---------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - CFG write while a transfer is under way
+     - the register takes the value at once, the next transfer carries it
+   * - status read while its source changes
+     - old or new value, never a mix
+   * - several FIFOs hold bytes in one cycle
+     - round-robin from the channel after the one served last, one byte a cycle
+   * - ``rs_ready`` low
+     - the byte holds, FIFOs fill, a full FIFO drops new bytes and counts them
+   * - BIST start during traffic
+     - ERROR, nothing changes
+   * - enable while BIST runs
+     - ERROR, nothing changes
+   * - segment complete during a context switch
+     - queued, run after the switch in the order of the scheduling rule
+   * - samples of both channels of a slice in one cycle
+     - both are accepted
+
 
 Slice ports
 -----------
@@ -238,65 +341,121 @@ input is registered inside the slice except ``core_rst_n``, ``scan_en`` and
 enables. Every output comes from a flop. Channel 0 of the slice is its even
 channel.
 
-+---------------------+-----+-------+----------------------------------------------+
-| port                | dir | width | function                                     |
-+=====================+=====+=======+==============================================+
-| core_clk            | in  | 1     |                                              |
-+---------------------+-----+-------+----------------------------------------------+
-| core_rst_n          | in  | 1     | from the top's reset with delayed assertion  |
-+---------------------+-----+-------+----------------------------------------------+
-| test_mode, scan_en  | in  | 1     |                                              |
-+---------------------+-----+-------+----------------------------------------------+
-| scan_in, scan_out   | i/o | 4     |                                              |
-+---------------------+-----+-------+----------------------------------------------+
-| smp_valid           | in  | 2     | as at the top, for the slice's two channels  |
-+---------------------+-----+-------+----------------------------------------------+
-| smp_data            | in  | 20    |                                              |
-+---------------------+-----+-------+----------------------------------------------+
-| smp_seg_sync        | in  | 2     |                                              |
-+---------------------+-----+-------+----------------------------------------------+
-| smp_field_sync      | in  | 2     |                                              |
-+---------------------+-----+-------+----------------------------------------------+
-| byte_valid          | out | 2     | one byte of channel 0 or 1; at most one byte |
-|                     |     |       | in 8 cycles on each                          |
-+---------------------+-----+-------+----------------------------------------------+
-| byte_data           | out | 16    | channel 0 on 7:0                             |
-+---------------------+-----+-------+----------------------------------------------+
-| byte_sop            | out | 2     | first byte of a block                        |
-+---------------------+-----+-------+----------------------------------------------+
-| cfg_enable          | in  | 2     |                                              |
-+---------------------+-----+-------+----------------------------------------------+
-| cfg_mu_ff           | in  | 8     | channel 0 on 3:0                             |
-+---------------------+-----+-------+----------------------------------------------+
-| cfg_mu_fb           | in  | 8     |                                              |
-+---------------------+-----+-------+----------------------------------------------+
-| sts_segment         | out | 2     | pulse: a segment run of the channel ended    |
-+---------------------+-----+-------+----------------------------------------------+
-| sts_overflow        | out | 2     | pulse: input overflow                        |
-+---------------------+-----+-------+----------------------------------------------+
-| sts_discard         | out | 2     | pulse: a segment was discarded               |
-+---------------------+-----+-------+----------------------------------------------+
-| sts_switch_done     | out | 1     | pulse: a context switch ended                |
-+---------------------+-----+-------+----------------------------------------------+
-| sts_switch_cycles   | out | 8     | its length, valid with the pulse             |
-+---------------------+-----+-------+----------------------------------------------+
-| sts_idle            | out | 1     | no segment buffered or running, byte path    |
-|                     |     |       | empty, no BIST restart under way             |
-+---------------------+-----+-------+----------------------------------------------+
-| sts_ready           | out | 1     | the RAM clear after reset or BIST finished   |
-+---------------------+-----+-------+----------------------------------------------+
-| bist_en             | in  | 1     | RAMs on their BIST ports                     |
-+---------------------+-----+-------+----------------------------------------------+
-| bist_addr           | in  | 9     | broadcast address                            |
-+---------------------+-----+-------+----------------------------------------------+
-| bist_write          | in  | 1     | write the pattern                            |
-+---------------------+-----+-------+----------------------------------------------+
-| bist_read           | in  | 1     | read and compare with the pattern            |
-+---------------------+-----+-------+----------------------------------------------+
-| bist_pattern        | in  | 1     | solid background bit                         |
-+---------------------+-----+-------+----------------------------------------------+
-| bist_fail           | out | 5     | sticky fail flag a RAM, cleared when bist_en |
-|                     |     |       | rises                                        |
-+---------------------+-----+-------+----------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - core_clk
+     - in
+     - 1
+     -
+   * - core_rst_n
+     - in
+     - 1
+     - from the top's reset with delayed assertion
+   * - test_mode, scan_en
+     - in
+     - 1
+     -
+   * - scan_in, scan_out
+     - i/o
+     - 4
+     -
+   * - smp_valid
+     - in
+     - 2
+     - as at the top, for the slice's two channels
+   * - smp_data
+     - in
+     - 20
+     -
+   * - smp_seg_sync
+     - in
+     - 2
+     -
+   * - smp_field_sync
+     - in
+     - 2
+     -
+   * - byte_valid
+     - out
+     - 2
+     - one byte of channel 0 or 1; at most one byte in 8 cycles on each
+   * - byte_data
+     - out
+     - 16
+     - channel 0 on 7:0
+   * - byte_sop
+     - out
+     - 2
+     - first byte of a block
+   * - cfg_enable
+     - in
+     - 2
+     -
+   * - cfg_mu_ff
+     - in
+     - 8
+     - channel 0 on 3:0
+   * - cfg_mu_fb
+     - in
+     - 8
+     -
+   * - sts_segment
+     - out
+     - 2
+     - pulse: a segment run of the channel ended
+   * - sts_overflow
+     - out
+     - 2
+     - pulse: input overflow
+   * - sts_discard
+     - out
+     - 2
+     - pulse: a segment was discarded
+   * - sts_switch_done
+     - out
+     - 1
+     - pulse: a context switch ended
+   * - sts_switch_cycles
+     - out
+     - 8
+     - its length, valid with the pulse
+   * - sts_idle
+     - out
+     - 1
+     - no segment buffered or running, byte path empty, no BIST restart under way
+   * - sts_ready
+     - out
+     - 1
+     - the RAM clear after reset or BIST finished
+   * - bist_en
+     - in
+     - 1
+     - RAMs on their BIST ports
+   * - bist_addr
+     - in
+     - 9
+     - broadcast address
+   * - bist_write
+     - in
+     - 1
+     - write the pattern
+   * - bist_read
+     - in
+     - 1
+     - read and compare with the pattern
+   * - bist_pattern
+     - in
+     - 1
+     - solid background bit
+   * - bist_fail
+     - out
+     - 5
+     - sticky fail flag a RAM, cleared when bist_en rises
+
 
 The slice restarts as after a reset when ``bist_en`` falls.

@@ -319,17 +319,22 @@ ERROR too.
 Clocks, resets and modes
 ------------------------
 
-+-------------+---------+------------------------------------------------+
-| clock       | period  | domain                                         |
-+=============+=========+================================================+
-| core_clk    | 8.51 ns | slices, input distribution, merge, BIST        |
-|             |         | controller, core side of the crossings         |
-+-------------+---------+------------------------------------------------+
-| hclk        | 10.0 ns | AHB-Lite interface and register file,          |
-|             |         | asynchronous to core_clk                       |
-+-------------+---------+------------------------------------------------+
-| scan_clk    | 40.0 ns | every flop in scan shift and capture           |
-+-------------+---------+------------------------------------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - core_clk
+     - 8.51 ns
+     - slices, input distribution, merge, BIST controller, core side of the crossings
+   * - hclk
+     - 10.0 ns
+     - AHB-Lite interface and register file, asynchronous to core_clk
+   * - scan_clk
+     - 40.0 ns
+     - every flop in scan shift and capture
+
 
 A clock mux (``clock_mux``) at the root of each functional clock selects
 ``scan_clk`` when ``test_mode`` is high. Setup uncertainty is 0.255 ns and
@@ -337,19 +342,25 @@ hold uncertainty 0.05 ns on every clock. Setup and hold are closed at the
 slow corner (1.08 V, 125 C, max RC) and at the fast corner, with 5% OCV, in
 every mode.
 
-+---------+------------------------------------------+------------------+
-| mode    | case analysis                            | clocks timed     |
-+=========+==========================================+==================+
-| func    | test_mode = 0, scan_en = 0, BIST enable  | core_clk, hclk   |
-|         | left free so that its own paths are timed|                  |
-+---------+------------------------------------------+------------------+
-| shift   | test_mode = 1, scan_en = 1               | scan_clk         |
-+---------+------------------------------------------+------------------+
-| capture | test_mode = 1, scan_en = 0               | scan_clk         |
-+---------+------------------------------------------+------------------+
-| mbist   | test_mode = 0, scan_en = 0, BIST enable  | core_clk, hclk   |
-|         | = 1                                      |                  |
-+---------+------------------------------------------+------------------+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks timed
+   * - func
+     - test_mode = 0, scan_en = 0, BIST enable left free so that its own paths are timed
+     - core_clk, hclk
+   * - shift
+     - test_mode = 1, scan_en = 1
+     - scan_clk
+   * - capture
+     - test_mode = 1, scan_en = 0
+     - scan_clk
+   * - mbist
+     - test_mode = 0, scan_en = 0, BIST enable = 1
+     - core_clk, hclk
+
 
 The capture mode times the paths between the former ``core_clk`` and
 ``hclk`` domains, which both run on ``scan_clk`` during capture, for setup
@@ -364,16 +375,19 @@ synchronously to its own clock, so the block takes each directly in its own
 domain and times its release by recovery and removal checks. Either reset
 can be asserted alone.
 
-In the top, each reset's assertion is also sampled by a two-flop chain on its
-own clock. The link's output stage (``rs_valid``, ``rs_data``, ``rs_channel``,
-``rs_sop``) is cleared synchronously from the second flop, and the
-asynchronous reset of the rest of the core domain is the OR of
-``core_rst_n`` and the third flop, so it asserts one cycle after the output
-stage has been cleared and releases at once. A byte on the link is therefore
+In the top, the assertion of ``core_rst_n`` is also sampled by a three-flop
+chain on ``core_clk``. The link's output stage (``rs_valid``, ``rs_data``,
+``rs_channel``, ``rs_sop``) is cleared synchronously while the second flop
+shows the assertion, so at the third edge after it. The asynchronous reset of
+the rest of the core domain, the slices included, is the OR of ``core_rst_n``
+and the third flop, so it asserts just after that same edge, once the output
+stage has been cleared, and releases at once. A byte on the link is therefore
 either transferred whole or not at all. In the same way the AHB interface's
 data-phase flops, which drive configuration writes, are reset by
 ``hresetn`` ORed with its two-flop copy on ``hclk``, so that their reset
-asserts right after a clock edge.
+asserts right after a clock edge. The chain flops sample the resets and have
+no reset of their own. In ``test_mode`` both derived resets come straight
+from the ports, so that scan controls them.
 
 The configuration and status registers and both sides of ``cfg_sync`` are
 reset by ``core_rst_n``, which reaches the ``hclk`` side through a
@@ -409,14 +423,25 @@ segment takes 832 C cycles, and a slice runs one segment of each channel
 with two switches in a segment period of 832 / 10.762 MHz = 77.31 us, which
 is 9,084 cycles.
 
-+-------+---+-----------------+-------------------------+------+
-| LANES | C | segment, cycles | two segments and        | busy |
-|       |   |                 | two switches, cycles    |      |
-+=======+===+=================+=========================+======+
-| 6     | 4 | 3,328           | 6,856                   | 75.5%|
-+-------+---+-----------------+-------------------------+------+
-| 8     | 3 | 2,496           | 5,192                   | 57%  |
-+-------+---+-----------------+-------------------------+------+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - C
+     - segment, cycles
+     - two segments and two switches, cycles
+     - busy
+   * - 6
+     - 4
+     - 3,328
+     - 6,856
+     - 75.5%
+   * - 8
+     - 3
+     - 2,496
+     - 5,192
+     - 57%
+
 
 Seven lanes also take four cycles a symbol, so only 6 and 8 are used.
 
@@ -436,23 +461,26 @@ run within one partner segment.
 Context
 ~~~~~~~
 
-+--------------------------------------+-------+
-| item                                 | bits  |
-+======================================+=======+
-| 72 taps of 16 bits                   | 1,152 |
-+--------------------------------------+-------+
-| feedforward line, 26 samples         | 260   |
-+--------------------------------------+-------+
-| feedback line, 50 references (4 bit) | 200   |
-+--------------------------------------+-------+
-| position and training state          | 32    |
-+--------------------------------------+-------+
-| 48 path metrics of 10 bits           | 480   |
-+--------------------------------------+-------+
-| step count, postcoder, decoder state | 48    |
-+--------------------------------------+-------+
-| deinterleaver count                  | 16    |
-+--------------------------------------+-------+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bits
+   * - 72 taps of 16 bits
+     - 1,152
+   * - feedforward line, 26 samples
+     - 260
+   * - feedback line, 50 references (4 bit)
+     - 200
+   * - position and training state
+     - 32
+   * - 48 path metrics of 10 bits
+     - 480
+   * - step count, postcoder, decoder state
+     - 48
+   * - deinterleaver count
+     - 16
+
 
 That is 2,188 bits, 35 words. A switch writes 35 words and reads 35, so
 with two cycles a word and the RAM's read latency it ends within 80 cycles.
