@@ -297,7 +297,7 @@ Resets
    * - event
      - what is seen
    * - core_rst_n alone
-     - The link's output stage is cleared at the third clock edge after assertion, the rest of the core domain just after that edge. ``rs_valid`` stays low, samples are ignored, every register returns its reset value, and writes to CFG are answered with ERROR. After release the slices clear their RAMs (512 cycles), then CORE_READY rises and channels can be enabled.
+     - The link's output stage is cleared at the third clock edge after assertion, the rest of the core domain just after that edge. ``rs_valid`` stays low, samples are ignored, every register returns its reset value, and writes to CFG are answered with ERROR. After release the slices clear their RAMs and copy the reset context (about 690 cycles), then CORE_READY rises and channels can be enabled.
    * - hresetn alone
      - The AHB interface returns to idle two ``hclk`` edges after assertion. Configuration, counters and the core domain are unchanged, and bytes keep flowing. A write whose data phase ends before that still takes effect, and one held in a wait state has no effect.
    * - first cycle after hresetn rises

@@ -257,8 +257,10 @@ that did not run last goes first. A run of the same channel as before starts
 at once. A run of the other channel first saves the outgoing channel's
 context and restores the incoming one's (``ctx_ctrl``) within 100 cycles. The
 switch time runs from the cycle in which the outgoing channel's equalizer
-output and last traceback have finished to the cycle in which the incoming
-channel's first sample enters the equalizer. It is counted by the slice and
+output and last traceback have finished, or from the cycle in which the
+incoming segment is complete if that is later, to the cycle in which the
+incoming channel's first sample enters the equalizer. After a restart
+channel 0 counts as the channel that ran last. It is counted by the slice and
 reported to the switch-time counters of the register file. Byte packing and
 the deinterleaver keep both channels' state of their own, so they may still
 be emptying the outgoing channel's last bytes during the switch.
@@ -449,14 +451,17 @@ Input buffer
 ~~~~~~~~~~~~
 
 Each channel has 256 words of six samples (1,536 samples). A segment starts
-on a word boundary and takes 139 words. A channel waits at most one segment
-of its partner and one switch, 3,428 cycles at C = 4, in which 314 samples
-(53 words) arrive at 10.92 cycles a sample. The worst occupancy is one
-complete segment, the segment being written, and that wait: 139 + 53 + 53 =
-245 words at most, against 256. A silent partner never delays a channel,
-because ``seg_sched`` runs whichever channel has a segment. With a partner
-faster by 0.1%, the peak stays the same, because every complete segment is
-run within one partner segment.
+on a word boundary and takes 139 words. A complete segment waits at most for
+one segment of its partner, the drain of the partner's pipeline and one
+switch. That is 3,328 + 116 + 77 = 3,521 cycles at C = 4, the longest wait
+seen in the slice's unit bench, in which 323 samples (54 words) arrive at
+10.92 cycles a sample. During its own run the segment is read four times as
+fast as samples arrive. The worst occupancy is therefore the complete
+segment, the words written during the wait and one partly filled word,
+139 + 54 + 1 = 194 words, against 256. A silent partner never delays a
+channel, because ``seg_sched`` runs whichever channel has a segment. With a
+partner faster by 0.5%, the peak stays the same, because every complete
+segment is run within one partner segment.
 
 Context
 ~~~~~~~
@@ -478,12 +483,15 @@ Context
      - 480
    * - step count, postcoder, decoder state
      - 48
-   * - deinterleaver count
-     - 16
 
 
-That is 2,188 bits, 35 words. A switch writes 35 words and reads 35, so
-with two cycles a word and the RAM's read latency it ends within 80 cycles.
+The equalizer's part takes 28 words and the decoder's 8, 36 words in all.
+Byte packing and the deinterleaver keep both channels' state of their own,
+so it is not part of the switch. A switch reads and writes each of the 36
+words in two cycles of the single-port RAM and ends in 77 cycles, including
+the RAM's read latency. When the units restart, the reset context is copied
+into channel 1's area through the RAM, so that both channels start from it.
+This makes the slice ready about 690 cycles after reset or a BIST run.
 
 Deinterleaver memory
 ~~~~~~~~~~~~~~~~~~~~
