@@ -1,0 +1,102 @@
+SHELL := /bin/bash
+
+include tools/tools.mk
+include mk/synth.mk
+-include mk/bench.mk
+-include mk/layout.mk
+
+SIGNOFF_JOBS ?= 4
+
+# the layout flow names these, and the defaults follow its folders
+SLICE_PLACED_DEF ?= build/layout/demod_slice/placed.def
+SLICE_PLACED_NETLIST ?= build/layout/demod_slice/placed.v
+
+.PHONY: all rtl-lint early early-slice early-top check signoff signoff-slice signoff-top signoff-own ci \
+	ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan
+
+all: synth
+
+# lint
+# kit models are read as libraries, and their own warnings are waived
+KIT_MODELS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v $(SRAM_MODEL) $(SRAM_MODEL_CORE)
+
+rtl-lint:
+	@mkdir -p build/lint
+	@printf '`verilator_config\nlint_off -file "%s/*"\n' "$(KIT_DIR)" >build/lint/kit.vlt
+	$(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module demod \
+	  build/lint/kit.vlt $(TOP_FILES) $(addprefix -v ,$(KIT_MODELS))
+
+# sign-off's early checks
+# the slice on its placed layout, the top on its synthesized netlist
+early: early-slice early-top
+
+early-slice:
+	@test -f $(SLICE_PLACED_DEF) || { echo "no placed slice at $(SLICE_PLACED_DEF): run make place"; exit 1; }
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod_slice.toml --early $(SLICE_PLACED_DEF)
+
+early-top: $(SYNTH_OUT)/demod/synth.v
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml --early $<
+
+# checks that need only the sources
+check:
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml --only lock,design,bench --out build/signoff/demod.function
+
+# full sign-off, slice then top
+# each level is built to its GDS first, and the project's own checks follow
+SLICE_FINAL ?= slice-final
+TOP_FINAL ?= top-final
+OWN_CHECKS ?= scan-shift reset-sim flat-timing floorplan-check
+
+signoff: signoff-slice signoff-top signoff-own
+
+signoff-slice:
+	$(MAKE) --no-print-directory $(SLICE_FINAL)
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod_slice.toml
+
+signoff-top: signoff-slice
+	$(MAKE) --no-print-directory $(TOP_FINAL)
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml
+
+signoff-own: signoff-top
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+# continuous integration
+CI_STEPS := ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan
+
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step >build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -15 build/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-tools:
+	@for command in $(firstword $(SYNTH)) $(PNR_EXE) $(firstword $(SIM)) $(EQUIV) $(VERILATOR) $(SIGNOFF) openroad; do \
+	  command -v $$command >/dev/null || { echo "missing: $$command"; exit 1; }; \
+	done
+
+ci-function:
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml --only lock,design,bench --out build/ci/demod.function
+
+ci-place:
+	$(MAKE) --no-print-directory place
+
+ci-equiv:
+	$(MAKE) --no-print-directory equiv-netlist EQUIV_LEVEL=demod_slice EQUIV_NETLIST=$(SLICE_PLACED_NETLIST)
+
+ci-early-slice:
+	$(MAKE) --no-print-directory early-slice
+
+ci-early-top:
+	$(MAKE) --no-print-directory early-top
+
+ci-floorplan:
+	$(MAKE) --no-print-directory floorplan-check
