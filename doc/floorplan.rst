@@ -1,0 +1,355 @@
+Floorplan
+=========
+
+The block is laid out in two levels. Each slice (``demod_slice``) is a hard
+macro with five RAMs in two strips along its east edge, a column of logic and
+wiring along its west edge, and its ports on the north edge above that column.
+The top (``demod``) places four copies of the slice in a row and runs a band
+of its own logic along the north edge. Both levels are built by the flow's
+floorplan, power grid and placement steps with the scripts in flow/, and the
+floorplan check (scripts/check_floorplan.tcl) holds every placed level to the
+rules at the end of this document.
+
+.. figure:: images/demod_slice.png
+   :width: 40%
+
+   The placed slice: RAM strips to the east, the read data registers in the
+   rows beside each RAM's pins, the pin channels fenced, and the TopMetal1
+   straps, denser over the west half where the equalizer stands.
+
+.. figure:: images/demod.png
+
+   The placed top: four slices in a row under the band, with the TopMetal2
+   supply combs over the band and along the south edge.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+Every RAM is ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 um wide and
+191.34 um tall, with all its signal pins on one long edge. The RAMs stand
+flush with the east edge of the core in two strips. The area left for cells
+is the core less the RAMs, their keep-outs and the pin channels.
+
++------------------------------+------------+-----------------------------------+
+| item                         | size (um)  | derivation                        |
++==============================+============+===================================+
+| RAM keep-out                 | 6          | room for the pin access on Metal2 |
++------------------------------+------------+-----------------------------------+
+| pin channel                  | 80         | one a RAM that faces another RAM  |
++------------------------------+------------+-----------------------------------+
+| north strip                  | 468.68     | 2 x 191.34 + 80 + 6               |
++------------------------------+------------+-----------------------------------+
+| south strip                  | 740.02     | 3 x 191.34 + 2 x 80 + 6           |
++------------------------------+------------+-----------------------------------+
+| strip width                  | 790.48     | 784.48 + 6                        |
++------------------------------+------------+-----------------------------------+
+| die                          | 1016.64 x  | 2,118 sites by 506 rows           |
+|                              | 1912.68    |                                   |
++------------------------------+------------+-----------------------------------+
+| core                         | 1007.04 x  | one row and ten sites inside the  |
+|                              | 1905.12    | die                               |
++------------------------------+------------+-----------------------------------+
+| west column                  | 216.56     | core width less the strips        |
++------------------------------+------------+-----------------------------------+
+| logic region between strips  | 708.42     | core height less both strips,     |
+|                              |            | halos excluded                    |
++------------------------------+------------+-----------------------------------+
+| area left for cells          | 964,303    | um2, as the floorplan check       |
+|                              |            | measures it                       |
++------------------------------+------------+-----------------------------------+
+
+The first netlist with scan flops and the placement's repair buffers came to
+511,000 um2 of cells, which is 53% of that area. The top must stay close to
+2:1, and it is four slice widths plus three channels wide and one slice height
+plus the band tall. With a band of about 140 um this ties the slice height to
+twice its width less 120 um, and the area above then gives a slice width of
+1016.4 um, rounded up to 1016.64 um. The outline is therefore larger than the
+planning figure of 990 x 1870 um, because the first netlist had 29,005 cells
+against the planned 17,000. It is fixed again at RTL freeze by the same
+calculation.
+
+Strips and channels
+~~~~~~~~~~~~~~~~~~~
+
++-------------+-------------+--------------------------------------------+
+| RAM         | orientation | pins face                                  |
++=============+=============+============================================+
+| u_ibuf_ram  | R0          | the channel under it, at the north edge    |
++-------------+-------------+--------------------------------------------+
+| u_ctx_ram   | R0          | the logic region                           |
++-------------+-------------+--------------------------------------------+
+| u_dint_ram0 | MX          | the logic region                           |
++-------------+-------------+--------------------------------------------+
+| u_dint_ram1 | MX          | the channel over it                        |
++-------------+-------------+--------------------------------------------+
+| u_dint_ram2 | MX          | the channel over it, at the south edge     |
++-------------+-------------+--------------------------------------------+
+
+Each RAM's own cells form a group: the wrapper's registers and every gate in
+front of them that serves nothing else, such as the enable gates of the read
+data register, the tie cells of the BIST inputs and the access logic. A
+group whose RAM faces a channel is fenced in that channel by an exclusive
+region, so that no other logic crowds the channel mouth. A group whose RAM
+faces the logic gets an inclusive strip 30 um deep beside the pins.
+
+The read data path is fixed before placement. For every data-out pin, the
+cells from the pin to its register flop (at most three, usually an enable
+gate and the flop) are placed in the rows next to the pin, the gates in the
+nearest row and the flops of alternate pins in the two rows beyond, since a
+flop is 16.8 um wide against a pin pitch of 11.24 um. The nets between them
+are marked dont-touch, because a repair buffer joins no fence and would be
+legalized outside the channel, as the first placement showed (see Placement
+results).
+
+Column and ports
+~~~~~~~~~~~~~~~~
+
+All 111 signal ports stand on the north edge above the west column, on
+Metal4 at a pitch of 1.44 um from 14.8 um. They run west to east in the order
+of the band above them: samples, configuration, test controls and scan
+inputs, the reset and the clock, scan outputs, BIST and status, and the byte
+outputs. The clock keeps two empty tracks of pitch on either side.
+
+The column holds logic as well as wiring. Holding it to 30% or 50% density,
+to keep it for wiring alone, pushed the equalizer into the logic region and
+spread its update adders, so that setup slack fell by 8 to 16 ns. The column
+is therefore left at the core's density. The placer puts the equalizer's tap
+file and lanes in the west 450 um of the slice, from the column into the
+logic region.
+
+Power grid
+~~~~~~~~~~
+
++-----------------+----------------------------------------------------------+
+| layer           | shapes                                                   |
++=================+==========================================================+
+| Metal1          | rails of 0.44 um under every row                         |
++-----------------+----------------------------------------------------------+
+| Metal5          | straps of 2 um at 19.32 um over each RAM, crossing its   |
+|                 | Metal4 supply pins (VDD! and VSS! over the periphery,    |
+|                 | VDDARRAY! over the array)                                |
++-----------------+----------------------------------------------------------+
+| TopMetal1       | straps of 5 um, a pair every 30 um, the full height of   |
+|                 | the slice; over the west 460 um a further pair between   |
+|                 | every two; these straps are the slice's supply pins      |
++-----------------+----------------------------------------------------------+
+
+The rails join the TopMetal1 straps directly, and the Metal5 straps join
+them over the RAMs. VDD! and VDDARRAY! both connect to VDD.
+
+The straps carry all north-south current, since the top feeds them only at
+both ends. At the placement stage the slice draws 72 mW at the typical
+corner with 20% toggle activity (RAMs 41 mW, registers 21 mW, other logic
+9 mW, clock nets 2 mW before the tree). For a design figure of 100 mW, the
+25 VDD straps have 125 um of TopMetal1 in parallel, and the logic's 42 mA,
+centred about 1,100 um from the south end, drops about 3 mV in them. With the
+RAMs' current near the ends and the rails, the slice's share of 9.6 mV (0.8%
+of 1.2 V) keeps a margin of about half. This is an estimate, and the IR runs
+decide.
+
+Scan
+~~~~
+
+Every flop is replaced by its scan twin after the floorplan (an odb script,
+since each twin has two more pins). Until the chains are stitched each SCD
+pin takes its own flop's Q. After global placement the flops are taken in a
+serpentine through bands 40 um tall and cut into four chains of equal length
+(1,045 flops each in the present netlist), from ``scan_in[i]`` to
+``scan_out[i]``. Every flop of the slice is on the one tree of ``core_clk``,
+so no chain needs a lock-up latch.
+
+Top
+---
+
+Outline and band
+~~~~~~~~~~~~~~~~
+
+The slices stand in a row along the south edge of the core, 20.16 um apart
+(42 sites), in R0. The die is 4147.20 x 2062.62 um. The core starts 10.08 um
+from the west and east edges and 11.34 um (three rows) from the south edge, so
+that the slices' rows line up with the top's. One hard placement blockage
+covers the slices, the channels and a 5 um halo above them, so cells stand
+only in the band.
+
+The band is 127.3 um tall above that halo and 4,127 um long, 525,372 um2.
+The top's cells after scan and repair take 297,000 um2, which is 56.6% of
+it, against the target of 58%. The die's aspect ratio is then 2.01.
+
+Ports
+~~~~~
+
++-------+--------------------------------------------------------------------+
+| edge  | ports                                                              |
++=======+====================================================================+
+| west  | ``smp_*``, within the band, channel 0 to the north, Metal3         |
++-------+--------------------------------------------------------------------+
+| east  | ``rs_*``, within the band, Metal3                                  |
++-------+--------------------------------------------------------------------+
+| north | ``core_clk`` at the middle of the edge; the AHB port, ``hclk``,    |
+|       | ``hresetn``, the resets, test controls and the top's own chains    |
+|       | around it; the chain ports of slice k above that slice, beside its |
+|       | own ports; all on Metal4                                           |
++-------+--------------------------------------------------------------------+
+| north | ``VDD`` and ``VSS``, three TopMetal2 taps each                     |
++-------+--------------------------------------------------------------------+
+| south | ``VDD`` and ``VSS``, three TopMetal2 taps each                     |
++-------+--------------------------------------------------------------------+
+
+Supply combs
+~~~~~~~~~~~~
+
+Both supplies enter at three taps on the north edge and three on the south.
+Two plain buses along one edge would cross, because each needs taps on that
+edge, so each edge carries two interleaved combs on TopMetal2 instead. A tap
+of 40 x 10 um feeds a spine 40 um wide that runs into the die. The six spines
+of an edge stand at 0, 821.44, 1642.88, 2464.32, 3285.76 and 4107.20 um,
+VDD and VSS alternately from the west. Each spine feeds horizontal fingers
+5 um wide, a VDD and a VSS finger every 18 um, that reach to the neighbouring
+spines of the other supply. Every finger crosses all TopMetal1 straps below
+it and joins those of its own net.
+
++--------------+----------------------------------------------+------+
+| comb         | extent                                       | rows |
++==============+==============================================+======+
+| north        | from 100 um below the slices' north edge to  | 13   |
+|              | 2 um inside the die, over the band           |      |
++--------------+----------------------------------------------+------+
+| south        | from 2 um inside the die to 150 um above the | 9    |
+|              | slices' south edge                           |      |
++--------------+----------------------------------------------+------+
+
+The combs join both ends of every slice strap, which is where the slice's IR
+run is fed. Fingers of 5 um at 18 um a pair keep TopMetal2 below its 70%
+density limit beside a spine. Fed from a spine at one end, the fingers of one
+supply between two spines carry about 35 mA over 821 um at four slices of
+100 mW, which drops about 3 mV at the north comb and 5 mV at the south one,
+within the top's share of 9.6 mV. TopMetal2 straps across the slices may be
+added where the first IR maps show that they help.
+
+The band's own cells have Metal1 rails and TopMetal1 straps of 5 um every
+60 um a pair, which the north fingers cross.
+
+Scan
+~~~~
+
+The chains of the top's own flops are ``scan_in[19:16]`` to
+``scan_out[19:16]``, the ones the RTL ties low. Each clock tree gets chains of
+its own, shared out by its number of flops, so that no chain needs a lock-up
+latch: three chains of about 890 flops behind the ``core_clk`` mux and one of
+607 behind the ``hclk`` mux. ``scan_in[15:0]`` pass through the slices.
+
+Floorplan check
+---------------
+
+``make floorplan-check`` runs the check on the placed DEF of each level with
+the flow's settings for it. Every rule prints one line, and any failure
+makes the target fail.
+
++-------------------+--------------------------------------------------------+
+| rule              | target                                                 |
++===================+========================================================+
+| utilization       | 53% in the slice and 58% in the band, within 3 points  |
++-------------------+--------------------------------------------------------+
+| keep-outs         | a hard blockage of 5 um or more round every macro      |
+|                   | inside the core, and no cell on a macro or its         |
+|                   | keep-out                                               |
++-------------------+--------------------------------------------------------+
+| fences            | every member inside its fence, no other cell inside an |
+|                   | exclusive one                                          |
++-------------------+--------------------------------------------------------+
+| RAM positions     | flush east, the north and south strips at the core's   |
+|                   | edges, channels of 75 to 90 um, pins facing as in the  |
+|                   | table above, a west column of 180 um or more           |
++-------------------+--------------------------------------------------------+
+| slice positions   | u_slice0 to u_slice3 in R0, west to east on one row,   |
+|                   | channels of at most 25 um, a band of 60 um or more     |
++-------------------+--------------------------------------------------------+
+| ports             | slice: every signal port on the north edge above the   |
+|                   | column, on Metal2 or Metal4, supplies on TopMetal1 at  |
+|                   | both ends of the straps; top: as in the table of ports,|
+|                   | three taps of each supply on each of the north and     |
+|                   | south edges                                            |
++-------------------+--------------------------------------------------------+
+| layers            | signals on Metal2 to TopMetal1; Metal5 supply straps   |
+|                   | only over RAMs; TopMetal2 empty in the slice and only  |
+|                   | VDD and VSS at the top                                 |
++-------------------+--------------------------------------------------------+
+| scan              | no flop without scan, every scan enable from           |
+|                   | ``scan_en``, four chains of the level's own flops of   |
+|                   | at most 1,200 each from ``scan_in[i]`` to              |
+|                   | ``scan_out[i]``, every flop in one, none ending on a   |
+|                   | synchronizer's first stage                             |
++-------------------+--------------------------------------------------------+
+
+The placement step of each level fails on its own, before this check, on a
+constraint that matches nothing (a warning of the timer in the log of the
+step that first reads the constraints), an unconstrained endpoint (judged
+before the exceptions are read, as sign-off judges it), a macro that is not
+fixed, lies outside the core, is off the manufacturing grid or overlaps
+another, and a supply pin that is not on its net. The power grid step fails
+when a supply net's shapes do not form one connected grid.
+
+Placement results
+-----------------
+
+Figures at the slow corner with ideal clocks and wires estimated from the
+placement. Global placement is the flow's step 3_3; the detailed figures
+follow the repair of slew and fanout, the scan stitching and legalization.
+The slice's numbers that the top uses come from its placed abstract, so the
+top's timing through the slices is an estimate.
+
++-------------+--------------------+---------+---------+----------+-----------+
+| level       | stage              | WNS (ns)| TNS (ns)| overflow | cell use  |
++=============+====================+=========+=========+==========+===========+
+| demod_slice | global placement   | +0.76   | 0       | 0.094    |           |
++-------------+--------------------+---------+---------+----------+-----------+
+| demod_slice | detailed placement | -1.61   | -55.65  |          | 51.4%     |
++-------------+--------------------+---------+---------+----------+-----------+
+| demod       | global placement   | -0.91   | -2.81   | 0.099    |           |
++-------------+--------------------+---------+---------+----------+-----------+
+| demod       | detailed placement | -1.38   | -4.13   |          | 56.6%     |
++-------------+--------------------+---------+---------+----------+-----------+
+
++----------------------------------+---------+
+| paths (detailed placement)       | slack   |
++==================================+=========+
+| slice decision register          | +1.28   |
++----------------------------------+---------+
+| slice RAM read, worst of five    | +0.81   |
++----------------------------------+---------+
+| slice BIST pattern into the RAMs | +0.33   |
++----------------------------------+---------+
+| slice sample inputs              | +1.72   |
++----------------------------------+---------+
+| slice byte outputs               | +0.73   |
++----------------------------------+---------+
+| slice reset recovery             | -1.61   |
++----------------------------------+---------+
+| byte link out, ``rs_ready`` in   | +1.57,  |
+|                                  | +1.21   |
++----------------------------------+---------+
+| AHB in, out                      | +2.47,  |
+|                                  | +1.04   |
++----------------------------------+---------+
+| top reset into the slices        | -1.38   |
++----------------------------------+---------+
+
+Only the reset fails. ``core_rst_n`` arrives at a slice 5.0 ns into the
+period and its unbuffered fan-out of 4,180 flops reaches the far RAM
+channels about 1,900 um away, so recovery misses by 1.6 ns before any
+timing repair. The top's figure is the same miss seen through the slice's
+timing view. Global routing of the placed slice (``make layout-congestion``)
+exceeds the adjusted capacity at 101 gcell edges by one track each, all in
+the mouth of the channel over ``u_dint_ram1``, with free tracks beside them;
+the top routes without overflow.
+
+Before the read data registers were fixed beside the pins, the enable gate
+of each register stood outside its exclusive fence and the worst RAM read
+path missed by 1.52 ns. Fixing the path cells and marking their nets
+dont-touch brought every read path to +0.81 ns or better.
+
+Not yet checked at this stage: the clock tree, hold, routing, antennas, the
+IR drop and TopMetal density fill.

@@ -1,0 +1,127 @@
+# floorplan, power grid and placement of both levels
+LAYOUT_DIR ?= build/layout
+LAYOUT_THREADS ?= 4
+LAYOUT_VARIANT ?= base
+OPENROAD ?= openroad
+
+SLICE_NETLIST ?= $(SYNTH_OUT)/demod_slice/synth.v
+SLICE_SDC ?= $(SYNTH_OUT)/demod_slice/synth.sdc
+TOP_NETLIST ?= $(SYNTH_OUT)/demod/synth.v
+TOP_SDC ?= $(SYNTH_OUT)/demod/synth.sdc
+SLICE_ABSTRACT := $(LAYOUT_DIR)/demod_slice/abstract
+
+# the flow, run for one level: $(call flow,LEVEL) TARGETS
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(LAYOUT_DIR)/$(1)) \
+  FLOW_VARIANT=$(LAYOUT_VARIANT) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(call flow_results,$(1))/1_2_yosys.v) \
+  SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT))
+flow_results = $(LAYOUT_DIR)/$(1)/results/ihp-sg13g2/$(1)/$(LAYOUT_VARIANT)
+
+# the flow takes the synthesized netlist as its own and must not synthesize again
+flow_skip = -o $(abspath $(call flow_results,$(1))/1_2_yosys.v) -o $(abspath $(call flow_results,$(1))/1_2_yosys.sdc)
+
+SLICE_RESULTS := $(call flow_results,demod_slice)
+TOP_RESULTS := $(call flow_results,demod)
+SHARED_SCRIPTS := $(addprefix flow/scripts/,make_tracks.tcl scan_swap.tcl scan_stitch.tcl supply_checks.tcl placed_checks.tcl)
+SLICE_SCRIPTS := $(SHARED_SCRIPTS) $(wildcard flow/scripts/slice_*.tcl)
+TOP_SCRIPTS := $(SHARED_SCRIPTS) $(wildcard flow/scripts/top_*.tcl)
+PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+
+.PHONY: floorplan place slice-floorplan slice-place slice-abstract top-floorplan top-place \
+	floorplan-check check-floorplan layout-images layout-congestion
+
+floorplan: slice-floorplan top-floorplan
+
+place: slice-place
+
+# each constraints file comes with its netlist
+$(SLICE_SDC): $(SLICE_NETLIST)
+$(TOP_SDC): $(TOP_NETLIST)
+
+# slice
+# a new netlist or constraint starts the level afresh
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC) $(wildcard constraints/*.sdc)
+	rm -rf $(addprefix $(LAYOUT_DIR)/demod_slice/,results logs reports objects)
+	mkdir -p $(@D)
+	cp $(SLICE_SDC) $(@D)/1_2_yosys.sdc
+	cp $(SLICE_NETLIST) $@
+
+$(LAYOUT_DIR)/demod_slice/floorplan.done: $(SLICE_RESULTS)/1_2_yosys.v flow/demod_slice/config.mk $(SLICE_SCRIPTS)
+	$(call flow,demod_slice) $(call flow_skip,demod_slice) do-1_synth do-floorplan
+	touch $@
+
+$(LAYOUT_DIR)/demod_slice/placed.def: $(LAYOUT_DIR)/demod_slice/floorplan.done
+	$(call flow,demod_slice) $(call flow_skip,demod_slice) $(PLACE_STEPS)
+	$(call flow,demod_slice) run RUN_SCRIPT=$(abspath flow/scripts/placed_checks.tcl) \
+	  RUN_LOG_NAME_STEM=3_9_placed_checks PLACED_DIR=$(abspath $(@D))
+
+slice-floorplan: $(LAYOUT_DIR)/demod_slice/floorplan.done
+
+slice-place: $(LAYOUT_DIR)/demod_slice/placed.def
+
+# slice abstract
+# the LEF and one timing view a corner, each corner in a session of its own,
+# from the placed slice; timing through the slice is then an estimate
+$(SLICE_ABSTRACT)/demod_slice.lef: $(LAYOUT_DIR)/demod_slice/placed.def flow/scripts/slice_abstract.tcl
+	for corner in slow fast; do \
+	  $(call flow,demod_slice) run RUN_SCRIPT=$(abspath flow/scripts/slice_abstract.tcl) \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_DIR=$(abspath $(@D)) || exit 1; \
+	done
+
+slice-abstract: $(SLICE_ABSTRACT)/demod_slice.lef
+
+# top
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC) $(wildcard constraints/*.sdc)
+	rm -rf $(addprefix $(LAYOUT_DIR)/demod/,results logs reports objects)
+	mkdir -p $(@D)
+	cp $(TOP_SDC) $(@D)/1_2_yosys.sdc
+	cp $(TOP_NETLIST) $@
+
+$(LAYOUT_DIR)/demod/floorplan.done: $(TOP_RESULTS)/1_2_yosys.v $(SLICE_ABSTRACT)/demod_slice.lef \
+    flow/demod/config.mk $(TOP_SCRIPTS)
+	$(call flow,demod) $(call flow_skip,demod) do-1_synth do-floorplan
+	touch $@
+
+$(LAYOUT_DIR)/demod/placed.def: $(LAYOUT_DIR)/demod/floorplan.done
+	$(call flow,demod) $(call flow_skip,demod) $(PLACE_STEPS)
+	$(call flow,demod) run RUN_SCRIPT=$(abspath flow/scripts/placed_checks.tcl) \
+	  RUN_LOG_NAME_STEM=3_9_placed_checks PLACED_DIR=$(abspath $(@D))
+
+top-floorplan: $(LAYOUT_DIR)/demod/floorplan.done
+
+top-place: $(LAYOUT_DIR)/demod/placed.def
+
+# floorplan and scan check
+# it reads each level's placed DEF in the open layout tool, with the flow's
+# settings for that level
+floorplan-check: $(LAYOUT_DIR)/demod_slice/placed.def $(LAYOUT_DIR)/demod/placed.def
+	for level in demod_slice demod; do \
+	  $(call flow,$$level) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	    RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(abspath $(LAYOUT_DIR))/$$level/placed.def || exit 1; \
+	done
+
+check-floorplan: floorplan-check
+
+# pictures
+# one picture a level for the documents, and the estimated congestion beside
+# it in the build folder
+layout-images: $(LAYOUT_DIR)/demod_slice/placed.def $(LAYOUT_DIR)/demod/placed.def
+	@mkdir -p doc/images $(LAYOUT_DIR)/images
+	@mkdir -p -m 700 $(LAYOUT_DIR)/xdg
+	for level in demod_slice demod; do \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR)/xdg) \
+	  $(call flow,$$level) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(abspath flow/scripts/write_images.tcl) \
+	    RUN_LOG_NAME_STEM=images IMAGE_DEF=$(abspath $(LAYOUT_DIR))/$$level/placed.def \
+	    IMAGE_WIDTH=$$( [ $$level = demod ] && echo 1600 || echo 700 ) \
+	    IMAGE_HIDDEN_LAYERS="$$( [ $$level = demod ] && echo Metal5 TopMetal1 )" \
+	    IMAGE_FILE=$(abspath doc/images)/$$level.png \
+	    IMAGE_CONGESTION=$(abspath $(LAYOUT_DIR)/images)/$${level}_congestion.png || exit 1; \
+	done
+
+# congestion of each placed level by a global route, outside the CI
+layout-congestion: $(LAYOUT_DIR)/demod_slice/placed.def $(LAYOUT_DIR)/demod/placed.def
+	for level in demod_slice demod; do \
+	  $(call flow,$$level) run RUN_SCRIPT=$(abspath flow/scripts/route_estimate.tcl) \
+	    RUN_LOG_NAME_STEM=route_estimate || exit 1; \
+	done
