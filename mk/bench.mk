@@ -1,0 +1,57 @@
+BENCH_OUT ?= build/bench
+BENCH_THREADS ?= 2
+BENCH_PERIOD_NS ?= 8.51
+TEST ?= workload
+SEED ?= 1
+
+BENCH_FILES := $(shell cat tb/demod_tb.f)
+BENCH_CELLS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+BENCH_RAMS := $(SRAM_MODEL_CORE) $(SRAM_MODEL)
+BENCH_BIN := $(BENCH_OUT)/verilator/Vdemod_tb
+
+# the runs that sign-off makes, from the design description
+bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: bench bench-build bench-run bench-sim
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(TOP_FILES) $(BENCH_FILES) tb/demod_tb.f
+	@mkdir -p $(BENCH_OUT)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  -j $(BENCH_THREADS) +define+FUNCTIONAL --top-module demod_tb -Mdir $(BENCH_OUT)/verilator \
+	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RAMS) $(TOP_FILES) -f tb/demod_tb.f \
+	  >$(BENCH_OUT)/verilator.log 2>&1 || { tail -20 $(BENCH_OUT)/verilator.log; exit 1; }
+
+# every run, one at a time, with its wall time
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_OUT)/runs
+	@failed=0; total=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  start=$$(date +%s%N); \
+	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD_NS) >$(BENCH_OUT)/runs/$$name.log 2>&1; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$((total + ms)); \
+	  last=$$(grep -v '^- ' $(BENCH_OUT)/runs/$$name.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' $(BENCH_OUT)/runs/$$name.log; then \
+	    printf '%-28s PASS %6d ms\n' "$$name" $$ms; \
+	  else \
+	    printf '%-28s FAIL %6d ms  %s\n' "$$name" $$ms "$$last"; failed=$$((failed + 1)); \
+	  fi; \
+	  grep '^FIGURE' $(BENCH_OUT)/runs/$$name.log | sed 's/^/    /'; \
+	done < <($(bench_runs)); \
+	echo "all runs: $$total ms, $$failed failed"; \
+	test $$failed -eq 0
+
+# one run: make bench-run TEST=partner SEED=3
+bench-run: $(BENCH_BIN)
+	$(BENCH_BIN) +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD_NS)
+
+# one run in the four-state simulator, judged by its last line
+bench-sim:
+	@mkdir -p $(BENCH_OUT)/sim
+	$(SIM) --threads $(BENCH_THREADS) --top demod_tb --seed $(SEED) +define+FUNCTIONAL \
+	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RAMS) $(TOP_FILES) -f tb/demod_tb.f \
+	  +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_OUT)/sim/$(TEST).log
+	@test "$$(grep -v '^- ' $(BENCH_OUT)/sim/$(TEST).log | tail -1)" = "BENCH PASS"
