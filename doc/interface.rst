@@ -191,8 +191,9 @@ Registers
 Registers are 32 bits wide, on word addresses, and accessed with ``hsize`` of
 3'b010 only. Another size is answered with ERROR. The slave has no wait
 states, except where the outcome of a write depends on its data: a CFG write
-that sets ENABLE during a BIST run and a write of 1 to BIST_CTRL.START take
-one wait state, then OKAY or the two-cycle ERROR. A read of an unused
+during a BIST run, and a write to BIST_CTRL while the start conditions do not
+hold, take one wait state and are then answered with the two-cycle ERROR if
+they would set ENABLE or START, and with OKAY otherwise. A read of an unused
 address returns 0 and a write to it or to a read-only register is ignored,
 both with OKAY. ``haddr[1:0]`` is ignored. A write of 0 to BIST_CTRL does
 nothing. Counters wrap.
@@ -260,10 +261,11 @@ transfer completes within 12 ``hclk`` cycles plus 4 ``core_clk`` cycles.
 it has completed. A channel's step shifts take effect at its next segment
 run, its enable at its next sample.
 
-A write to ``CFG_c`` is answered with ERROR, and changes nothing, while the
-core domain is in reset or has not finished its RAM clear
-(``STATUS.CORE_READY`` = 0), and when it would set ENABLE while a BIST run is
-in progress. ``ALL_IDLE`` covers the slices, not the merge FIFOs. A START
+``STATUS.CORE_READY`` is high when every slice has finished its RAM clear
+after reset or after a BIST run, and low in core reset, during that clear and
+during the restart that ends a BIST run. A write to ``CFG_c`` is answered
+with ERROR, and changes nothing, while ``CORE_READY`` is low, and when it
+would set ENABLE while a BIST run is in progress. ``ALL_IDLE`` covers the slices, not the merge FIFOs. A START
 clears DONE, FAIL and the flags, which read 0 while BUSY is set.
 
 Status
