@@ -433,6 +433,7 @@ module demod_slice #(
   sram_512x64 u_ibuf_ram (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .access      (ibuf_access | clear),
     .write       (ibuf_write | clear),
     .address     (clear ? clear_address : ibuf_address),
@@ -449,6 +450,7 @@ module demod_slice #(
   sram_512x64 u_ctx_ram (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .access      (ctx_ram_access),
     .write       (ctx_ram_write),
     .address     (ctx_ram_address),
@@ -465,6 +467,7 @@ module demod_slice #(
   sram_512x64 u_dint_ram0 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .access      (dint_access[0] | clear),
     .write       (dint_write[0] | clear),
     .address     (clear ? clear_address : dint_address[0]),
@@ -481,6 +484,7 @@ module demod_slice #(
   sram_512x64 u_dint_ram1 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .access      (dint_access[1] | clear),
     .write       (dint_write[1] | clear),
     .address     (clear ? clear_address : dint_address[1]),
@@ -497,6 +501,7 @@ module demod_slice #(
   sram_512x64 u_dint_ram2 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (scan_en),
     .access      (dint_access[2] | clear),
     .write       (dint_write[2] | clear),
     .address     (clear ? clear_address : dint_address[2]),

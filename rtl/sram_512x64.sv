@@ -1,6 +1,7 @@
 module sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        access,
   input  logic        write,
   input  logic [8:0]  address,
@@ -19,6 +20,7 @@ module sram_512x64 (
   logic        functional_men;
   logic        bist_men;
   logic        read_pending;
+  logic        read_clk;
   logic [63:0] ram_dout;
 
   // bist enable guard
@@ -58,7 +60,8 @@ module sram_512x64 (
   );
 
   // read data register beside the ram
-  // data out arrives late in the cycle, so it goes straight into this flop
+  // data out arrives late in the cycle, so it goes straight into these flops,
+  // which a clock gate loads only after a read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       read_pending <= 1'b0;
@@ -66,10 +69,17 @@ module sram_512x64 (
       read_pending <= (functional_men & ~write) | (bist_men & bist_read & ~bist_write);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_pending),
+    .test_enable(test_enable),
+    .gated_clk  (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n)
       read_data <= '0;
-    else if (read_pending)
+    else
       read_data <= ram_dout;
   end
 
