@@ -10,23 +10,30 @@ module mbist_collar (
 );
 
   logic bist_en_last;
+  logic read_staged;
+  logic pattern_staged;
   logic read_issued;
   logic read_registered;
   logic pattern_issued;
   logic pattern_registered;
   logic mismatch;
 
-  // follow the read through the ram and its data register
+  // follow the read through the wrapper's input stage, the ram and its data
+  // register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_staged        <= 1'b0;
       read_issued        <= 1'b0;
       read_registered    <= 1'b0;
+      pattern_staged     <= 1'b0;
       pattern_issued     <= 1'b0;
       pattern_registered <= 1'b0;
     end else begin
-      read_issued        <= bist_en & bist_read & ~bist_write;
+      read_staged        <= bist_en & bist_read & ~bist_write;
+      read_issued        <= read_staged;
       read_registered    <= read_issued;
-      pattern_issued     <= bist_pattern;
+      pattern_staged     <= bist_pattern;
+      pattern_issued     <= pattern_staged;
       pattern_registered <= pattern_issued;
     end
   end

@@ -24,8 +24,8 @@ module slice_restart (
   state_t     state;
   logic [1:0] guard;
 
-  // the ram wrapper blocks functional access for two cycles after the bist
-  // enable falls, so the clear waits three to avoid losing its first words
+  // the ram wrapper blocks functional access for three cycles after the bist
+  // enable falls, so the clear waits four to avoid losing its first words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= GUARD;
@@ -51,7 +51,7 @@ module slice_restart (
       case (state)
         GUARD: begin
           guard <= guard + 2'd1;
-          if (guard == 2'd2) begin
+          if (guard == 2'd3) begin
             state         <= CLEAR;
             clear         <= 1'b1;
             clear_address <= '0;

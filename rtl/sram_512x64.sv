@@ -15,6 +15,11 @@ module sram_512x64 (
   input  logic        bist_pattern
 );
 
+  logic        bist_en_local;
+  logic        bist_read_local;
+  logic        bist_write_local;
+  logic [8:0]  bist_addr_local;
+  logic        bist_pattern_local;
   logic        bist_en_q1;
   logic        bist_en_q2;
   logic        functional_men;
@@ -22,6 +27,25 @@ module sram_512x64 (
   logic        read_pending;
   logic        read_clk;
   logic [63:0] ram_dout;
+
+  // bist inputs registered beside the ram
+  // one broadcast register per slice would otherwise drive the pins of all
+  // five rams across the slice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_local      <= 1'b0;
+      bist_read_local    <= 1'b0;
+      bist_write_local   <= 1'b0;
+      bist_addr_local    <= '0;
+      bist_pattern_local <= 1'b0;
+    end else begin
+      bist_en_local      <= bist_en;
+      bist_read_local    <= bist_read;
+      bist_write_local   <= bist_write;
+      bist_addr_local    <= bist_addr;
+      bist_pattern_local <= bist_pattern;
+    end
+  end
 
   // bist enable guard
   // the datasheet forbids any access in the cycle before and the cycle after
@@ -31,13 +55,13 @@ module sram_512x64 (
       bist_en_q1 <= 1'b0;
       bist_en_q2 <= 1'b0;
     end else begin
-      bist_en_q1 <= bist_en;
+      bist_en_q1 <= bist_en_local;
       bist_en_q2 <= bist_en_q1;
     end
   end
 
-  assign functional_men = access & ~bist_en & ~bist_en_q1 & ~bist_en_q2;
-  assign bist_men = (bist_read | bist_write) & bist_en & bist_en_q1 & bist_en_q2;
+  assign functional_men = access & ~bist_en_local & ~bist_en_q1 & ~bist_en_q2;
+  assign bist_men = (bist_read_local | bist_write_local) & bist_en_local & bist_en_q1 & bist_en_q2;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_ram (
     .A_CLK      (clk),
@@ -52,10 +76,10 @@ module sram_512x64 (
     .A_BIST_CLK (clk),
     .A_BIST_EN  (bist_en_q1),
     .A_BIST_MEN (bist_men),
-    .A_BIST_WEN (bist_write),
-    .A_BIST_REN (bist_read),
-    .A_BIST_ADDR(bist_addr),
-    .A_BIST_DIN ({64{bist_pattern}}),
+    .A_BIST_WEN (bist_write_local),
+    .A_BIST_REN (bist_read_local),
+    .A_BIST_ADDR(bist_addr_local),
+    .A_BIST_DIN ({64{bist_pattern_local}}),
     .A_BIST_BM  ({64{1'b1}})
   );
 
@@ -66,7 +90,7 @@ module sram_512x64 (
     if (!rst_n)
       read_pending <= 1'b0;
     else
-      read_pending <= (functional_men & ~write) | (bist_men & bist_read & ~bist_write);
+      read_pending <= (functional_men & ~write) | (bist_men & bist_read_local & ~bist_write_local);
   end
 
   clock_gate u_read_gate (
