@@ -125,6 +125,9 @@ module trellis_dec (
   logic [11:0] tb_clear;
   logic [3:0]  read_decoder;
   logic [1:0]  read_part;
+  logic [3:0]  idle_decoder;
+  logic [3:0]  restored_decoder;
+  logic [3:0]  resume_decoder;
   logic        read_stage1;
   logic        read_stage2;
   logic        read_queued;
@@ -465,8 +468,6 @@ module trellis_dec (
       surv_address <= '0;
       request_byte <= '0;
       request_lanes <= '0;
-      read_decoder <= '0;
-      read_part <= '0;
     end else if (request_free) begin
       if (write_pending) begin
         surv_request <= 1'b1;
@@ -478,18 +479,41 @@ module trellis_dec (
         surv_request <= 1'b1;
         surv_write <= 1'b0;
         surv_address <= read_address;
-        if (read_part == 2'd2) begin
-          read_part <= '0;
-          read_decoder <= (read_decoder == 4'd11) ? 4'd0 : read_decoder + 4'd1;
-        end else begin
-          read_part <= read_part + 2'd1;
-        end
       end else begin
         surv_request <= 1'b0;
         surv_write <= 1'b0;
       end
     end
   end
+
+  // traceback position
+  // a run can end inside a traceback round, because the equalizer's output
+  // lags its input by 16 symbols. The decoder to trace next is therefore
+  // rebuilt from the counters whenever a switch or a start loads them.
+  assign idle_decoder = step_due ? symbol_count : 4'd0;
+  assign restored_decoder = (shifted_misc[4:2] == 3'd7 && (shifted_misc[6] || shifted_misc[7])) ? shifted_misc[11:8] : 4'd0;
+  assign resume_decoder = ctx_shift ? restored_decoder : 4'd0;
+
+  always_ff @(posedge core_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_decoder <= '0;
+      read_part <= '0;
+    end else if (ctx_shift || start_now) begin
+      read_decoder <= resume_decoder;
+    end else if (request_free && read_wanted) begin
+      if (read_part == 2'd2) begin
+        read_part <= '0;
+        read_decoder <= (read_decoder == 4'd11) ? 4'd0 : read_decoder + 4'd1;
+      end else begin
+        read_part <= read_part + 2'd1;
+      end
+    end
+  end
+
+  // an idle decoder has traced every due decoder that has had its symbol
+  trace_position: assert property (@(posedge clk) disable iff (!rst_n)
+    idle |-> read_decoder == idle_decoder && proc_decoder == idle_decoder && read_part == '0 && proc_part == '0);
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) start_now |-> idle);
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     assign surv_write_data[8 * lane +: 8] = request_byte;
@@ -593,14 +617,12 @@ module trellis_dec (
         tb_postcoder <= select_postcoder;
       if (proc_first)
         tb_high <= {trace_z2[0], trace_z2[1], trace_z2[2], trace_z2[3], trace_z1[0], trace_z1[1], trace_z1[2], trace_z1[3]};
-      if (proc_second) begin
-        if (proc_part == 2'd2) begin
-          proc_part <= '0;
-          proc_decoder <= proc_decoder_next;
-        end else begin
-          proc_part <= proc_part + 2'd1;
-        end
-      end
+      if (ctx_shift || start_now)
+        proc_decoder <= resume_decoder;
+      else if (proc_output)
+        proc_decoder <= proc_decoder_next;
+      if (proc_second)
+        proc_part <= (proc_part == 2'd2) ? 2'd0 : proc_part + 2'd1;
     end
   end
 

@@ -10,6 +10,11 @@ module trellis_tb;
   localparam int FIELD_GAP = 3;
   localparam int RESTART = 4;
   localparam int DATA_RESET = 5;
+  localparam int LAG_ON = 6;
+  localparam int UNTIL_SPLIT = 7;
+
+  // symbols by which the equalizer's output lags its input
+  localparam int LAG = 16;
 
   logic clk;
   logic rst_n;
@@ -220,6 +225,13 @@ module trellis_tb;
       return 1'b0;
     endfunction
 
+    // the channel stopped after some decoders of a step that is traced back
+    function bit inside_round();
+      int t;
+      t = data_count / 12;
+      return run_state == 2 && data_count % 12 != 0 && t % 8 == 7 && t >= 23;
+    endfunction
+
     function int distance(int a, int b);
       return (a > b) ? a - b : b - a;
     endfunction
@@ -363,6 +375,13 @@ module trellis_tb;
   int            last_symbol_time;
   int            longest_tail;
   bit            waiting_idle;
+  bit            lag [2];
+  int            tail_length [2];
+  int            tail_value [2][LAG];
+  bit            tail_data [2][LAG];
+  bit            tail_field [2];
+  bit            tail_gap [2];
+  int            split_runs;
 
   // devices under test
   trellis_dec u_trellis (
@@ -629,11 +648,35 @@ module trellis_tb;
     channel = 1'(to);
   endtask
 
+  task automatic send_symbol(int ch, int value, bit data, bit start, bit field, bit gap);
+    soft_valid = 1'b1;
+    soft_value = 8'(value);
+    soft_data = data;
+    soft_segment_start = start;
+    soft_field = field;
+    soft_gap = gap;
+    if (data)
+      golden[ch].data_symbol(value);
+    @(negedge clk);
+    soft_valid = 1'b0;
+    soft_value = 8'(random_word());
+    soft_data = 1'(random_word());
+    soft_segment_start = 1'(random_word());
+    repeat (spacing - 1)
+      @(negedge clk);
+  endtask
+
+  // a lagged channel's run starts with the last LAG symbols of its previous
+  // segment and holds back its own, as the equalizer's runs do
   task automatic run_segment(int ch, int kind, int length);
     bit field;
     bit gap;
     field = (kind == FIELD) || (kind == FIELD_GAP);
     gap = (kind == DATA_GAP) || (kind == FIELD_GAP);
+    spacing = 3 + random_below(2);
+    for (int k = 0; k < tail_length[ch]; k++)
+      send_symbol(ch, tail_value[ch][k], tail_data[ch][k], 1'b0, tail_field[ch], tail_gap[ch]);
+    tail_length[ch] = 0;
     // the noisy channel starts with a burst, so that all four states stay tied
     // through the first tracebacks
     if (golden[ch].segment_start(field, gap)) begin
@@ -641,7 +684,6 @@ module trellis_tb;
       if (noise[ch] > 4)
         burst[ch] = 400;
     end
-    spacing = 3 + random_below(2);
     for (int position = 0; position < length; position++) begin
       int value;
       bit data;
@@ -650,22 +692,18 @@ module trellis_tb;
         value = soft_of(sender[ch].next_code(), ch);
       else
         value = (random_below(2) == 1) ? 40 : -40;
-      soft_valid = 1'b1;
-      soft_value = 8'(value);
-      soft_data = data;
-      soft_segment_start = position == 0;
-      soft_field = field;
-      soft_gap = gap;
-      if (data)
-        golden[ch].data_symbol(value);
-      @(negedge clk);
-      soft_valid = 1'b0;
-      soft_value = 8'(random_word());
-      soft_data = 1'(random_word());
-      soft_segment_start = 1'(random_word());
-      repeat (spacing - 1)
-        @(negedge clk);
+      if (lag[ch] && position >= length - LAG) begin
+        tail_value[ch][tail_length[ch]] = value;
+        tail_data[ch][tail_length[ch]] = data;
+        tail_length[ch]++;
+      end else begin
+        send_symbol(ch, value, data, position == 0, field, gap);
+      end
     end
+    tail_field[ch] = field;
+    tail_gap[ch] = gap;
+    if (golden[ch].inside_round())
+      split_runs++;
     last_symbol_time = cycle;
     waiting_idle = 1'b1;
   endtask
@@ -694,6 +732,7 @@ module trellis_tb;
     longest_tail = 0;
     waiting_idle = 1'b0;
     monitor_on = 1'b0;
+    split_runs = 0;
     for (int ch = 0; ch < 2; ch++) begin
       sender[ch] = new();
       golden[ch] = new();
@@ -703,6 +742,8 @@ module trellis_tb;
       wrong[ch] = 0;
       last_byte_time[ch] = -100;
       burst[ch] = 0;
+      lag[ch] = 1'b0;
+      tail_length[ch] = 0;
       for (int word = 0; word < 8; word++)
         saved_context[ch][word] = '0;
     end
@@ -742,6 +783,19 @@ module trellis_tb;
       add(0, DATA);
       add(1, DATA);
     end
+    // runs 16 symbols late, as the equalizer delivers them, so that some end
+    // inside a traceback round before the other channel runs, and the restart
+    // follows such a run
+    add(0, LAG_ON);
+    add(1, LAG_ON);
+    for (int k = 0; k < 10; k++) begin
+      add(0, DATA);
+      add(1, DATA);
+    end
+    add(0, FIELD_GAP);
+    add(1, DATA);
+    add(0, DATA);
+    add(1, UNTIL_SPLIT);
     add(-1, RESTART);
     add(1, FIELD);
     add(0, FIELD);
@@ -787,14 +841,36 @@ module trellis_tb;
       int kind;
       ch = schedule_channel.pop_front();
       kind = schedule_kind.pop_front();
-      if (kind == RESTART) begin
-        // as at the end of a memory test: rams cleared, every count restarts
+      if (kind == LAG_ON) begin
+        lag[ch] = 1'b1;
+      end else if (kind == UNTIL_SPLIT) begin
+        bit split;
+        split = 1'b0;
+        for (int k = 0; k < 16 && !split; k++) begin
+          for (int n = 0; n < 2; n++) begin
+            int next;
+            next = (n == 0) ? 1 - ch : ch;
+            if (next != current) begin
+              switch_context(current, next);
+              current = next;
+            end
+            run_segment(next, DATA, SEGMENT_SYMBOLS);
+          end
+          split = golden[ch].inside_round();
+        end
+        if (!split)
+          report_error($sformatf("no run of channel %0d ended inside a traceback round", ch));
+      end else if (kind == RESTART) begin
+        // as at the end of a memory test: rams cleared, every count restarts,
+        // and the equalizer's late symbols are lost
         wait_drained();
         clear_rams();
         restart = 1'b1;
         @(negedge clk);
         restart = 1'b0;
         for (int k = 0; k < 2; k++) begin
+          lag[k] = 1'b0;
+          tail_length[k] = 0;
           golden[k].clear();
           for (int word = 0; word < 8; word++)
             saved_context[k][word] = '0;
@@ -845,6 +921,7 @@ module trellis_tb;
              golden[0].acs_ties + golden[1].acs_ties, golden[0].start_ties + golden[1].start_ties,
              golden[0].level_ties + golden[1].level_ties);
     $display("longest traceback round %0d cycles, longest tail after a segment %0d cycles", longest_round, longest_tail);
+    $display("%0d runs ended inside a traceback round", split_runs);
     if (sane[0] == 0 || wrong[0] != 0)
       report_error("channel 0 did not deliver the sent data after the deinterleaver delay");
     if (sop_seen[0] == 0 || sop_seen[1] == 0)
