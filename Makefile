@@ -4,6 +4,7 @@ include tools/tools.mk
 include mk/synth.mk
 -include mk/bench.mk
 -include mk/layout.mk
+-include mk/checks.mk
 
 SIGNOFF_JOBS ?= 4
 
