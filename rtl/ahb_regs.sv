@@ -173,8 +173,12 @@ module ahb_regs (
     end else begin
       if (cfg_write) begin
         cfg_enable[data_channel]       <= ahb_hwdata[0];
-        cfg_mu_ff[4*data_channel +: 4] <= ahb_hwdata[7:4];
-        cfg_mu_fb[4*data_channel +: 4] <= ahb_hwdata[11:8];
+        for (int c = 0; c < 8; c++) begin
+          if (data_channel == 3'(c)) begin
+            cfg_mu_ff[4*c +: 4] <= ahb_hwdata[7:4];
+            cfg_mu_fb[4*c +: 4] <= ahb_hwdata[11:8];
+          end
+        end
       end
       if (start_write)
         cfg_bist_request <= ~cfg_bist_request;

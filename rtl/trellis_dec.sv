@@ -532,7 +532,9 @@ module trellis_dec (
     end else begin
       tb_pending <= (tb_pending | tb_set) & ~tb_clear;
       if (norm_valid && norm_due) begin
-        tb_start_states[2 * norm_decoder +: 2] <= best_state;
+        for (int decoder = 0; decoder < 12; decoder++)
+          if (norm_decoder == 4'(decoder))
+            tb_start_states[2 * decoder +: 2] <= best_state;
         tb_round_word <= norm_step[4:3];
       end
     end
