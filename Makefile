@@ -84,8 +84,11 @@ ci-tools:
 	  command -v $$command >/dev/null || { echo "missing: $$command"; exit 1; }; \
 	done
 
+# the integration run has the machine to itself, so the mutants take most cores
+CI_JOBS ?= 12
+
 ci-function:
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml --only lock,design,bench --out build/ci/demod.function
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/demod.toml --only lock,design,bench,mutants --out build/ci/demod.function
 
 ci-place:
 	$(MAKE) --no-print-directory place
