@@ -29,9 +29,11 @@ set_output_delay {*}[at_mean_arrival hclk] -min 0.0 $ahb_outputs
 
 # resets
 # both are released synchronously by the chip's reset controller, so their
-# release is timed by recovery and removal. core_rst_n leaves most of the period
-# to the reset tree through the slices, and hresetn takes the ahb budget.
-set_input_delay {*}[at_mean_arrival core_clk] -max 3.0 [get_ports core_rst_n]
+# release is timed by recovery and removal. core_rst_n leaves a flop of that
+# controller 1.0 ns after the clock, and the top has until 3.5 ns to bring it
+# to every slice pin, where the slice's own budget starts. hresetn takes the
+# ahb budget.
+set_input_delay {*}[at_mean_arrival core_clk] -max 1.0 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival hclk] -max 5.0 [get_ports hresetn]
 set_input_delay {*}[at_mean_arrival hclk] -min 0.0 [get_ports hresetn]

@@ -18,9 +18,11 @@ set_output_delay {*}[at_mean_arrival core_clk] -max 6.0 $top_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $top_outputs
 
 # reset
-# released synchronously by the top, so release is timed by recovery. The slice
-# keeps about 3 ns of the period for its own reset tree.
-set_input_delay {*}[at_mean_arrival core_clk] -max 5.0 [get_ports core_rst_n]
+# released synchronously, so release is timed by recovery. It leaves the
+# chip's reset controller 1.0 ns after the clock, and the top's gate and its
+# 2.1 mm trunk to the farthest slice take 2.5 ns of the period, which leaves
+# the slice about 4.5 ns for its own tree.
+set_input_delay {*}[at_mean_arrival core_clk] -max 3.5 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports core_rst_n]
 
 # scan ports

@@ -13,14 +13,15 @@ rules at the end of this document.
 .. figure:: images/demod_slice.png
    :width: 40%
 
-   The placed slice: RAM strips to the east, the read data registers in the
-   rows beside each RAM's pins, the pin channels fenced, and the TopMetal1
+   The placed slice (run place_final_slice): RAM strips to the east, the read
+   data registers in the rows beside each RAM's pins, the pin channels
+   fenced, the routing lane clear beside the south strip, and the TopMetal1
    straps, denser over the west half where the equalizer stands.
 
 .. figure:: images/demod.png
 
-   The placed top: four slices in a row under the band, with the TopMetal2
-   supply combs over the band and along the south edge.
+   The placed top (run place_final_top): four slices in a row under the band,
+   with the TopMetal2 supply combs over the band and along the south edge.
 
 Slice
 -----
@@ -88,18 +89,18 @@ Strips and channels
 | u_dint_ram2 | MX          | the channel over it, at the south edge     |
 +-------------+-------------+--------------------------------------------+
 
-Each RAM's own cells form a group: the wrapper's registers and every gate in
-front of them that serves nothing else, such as the enable gates of the read
-data register, the tie cells of the BIST inputs and the access logic. A
-group whose RAM faces a channel is fenced in that channel by an exclusive
-region, so that no other logic crowds the channel mouth. A group whose RAM
-faces the logic gets an inclusive strip 30 um deep beside the pins.
+Each RAM's own cells form a group: the wrapper's registers, those of the
+BIST inputs included, and every gate in front of them that serves nothing
+else, such as the access logic and the tie cells. A group whose RAM faces a
+channel is fenced in that channel by an exclusive region, so that no other
+logic crowds the channel mouth. A group whose RAM faces the logic gets an
+inclusive strip 30 um deep beside the pins.
 
 The read data path is fixed before placement. For every data-out pin, the
-cells from the pin to its register flop (at most three, usually an enable
-gate and the flop) are placed in the rows next to the pin, the gates in the
-nearest row and the flops of alternate pins in the two rows beyond, since a
-flop is 16.8 um wide against a pin pitch of 11.24 um. The nets between them
+cells from the pin to its register flop (at most three, and the flop alone
+now that the read data clock is gated) are placed in the rows next to the
+pin, the gates in the nearest row and the flops of alternate pins in the two
+rows beyond, since a flop is 16.8 um wide against a pin pitch of 11.24 um. The nets between them
 are marked dont-touch, because a repair buffer joins no fence and would be
 legalized outside the channel, as the first placement showed (see Placement
 results).
@@ -116,9 +117,27 @@ outputs. The clock keeps two empty tracks of pitch on either side.
 The column holds logic as well as wiring. Holding it to 30% or 50% density,
 to keep it for wiring alone, pushed the equalizer into the logic region and
 spread its update adders, so that setup slack fell by 8 to 16 ns. The column
-is therefore left at the core's density. The placer puts the equalizer's tap
-file and lanes in the west 450 um of the slice, from the column into the
-logic region.
+is therefore left at the core's density, but for the routing lane below. The
+placer puts the equalizer's tap file and lanes in the west 450 um of the
+slice, from the column into the logic region.
+
+Routing lane
+~~~~~~~~~~~~
+
+The channels over ``u_dint_ram1`` and ``u_dint_ram2`` open only to the west,
+so their buses leave westward and climb the column beside the south strip to
+the logic region, where the deinterleaver and the BIST collars take the read
+data. The placed slice has 253 such nets. Metal2 and Metal4 give 4.2
+vertical tracks a micron, and over the west 460 um the via stacks from the
+rails to the TopMetal1 straps (5 um every 15 um) block a third of them, which
+leaves about 2.8. The buses therefore need about 90 um of the column.
+
+A soft placement blockage 90 um wide (``SOUTH_LANE_WIDTH``) runs along the
+halo of the south strip, from the channel over ``u_dint_ram2`` to the top of
+the halo of ``u_dint_ram0``. Global placement leaves it empty and
+legalization may still use it. Without the lane the equalizer's tap file
+filled that part of the column to 61%, and the global route exceeded the
+adjusted capacity where the buses turn into the logic region.
 
 Power grid
 ~~~~~~~~~~
@@ -175,7 +194,7 @@ covers the slices, the channels and a 5 um halo above them, so cells stand
 only in the band.
 
 The band is 127.3 um tall above that halo and 4,127 um long, 525,372 um2.
-The top's cells after scan and repair take 297,000 um2, which is 56.6% of
+The top's cells after scan and repair take 300,500 um2, which is 57.2% of
 it, against the target of 58%. The die's aspect ratio is then 2.01.
 
 Ports
@@ -241,6 +260,72 @@ its own, shared out by its number of flops, so that no chain needs a lock-up
 latch: three chains of about 890 flops behind the ``core_clk`` mux and one of
 607 behind the ``hclk`` mux. ``scan_in[15:0]`` pass through the slices.
 
+Reset
+-----
+
+Budget
+~~~~~~
+
+``core_rst_n`` is released synchronously by a flop of the chip's reset
+controller, and every flop of the core domain, in the band and in the slices,
+must see the release within one period, since release is timed by recovery.
+The path runs from the top's port through its input buffer, the OR gate and
+test-mode multiplexer of ``top_reset_ctrl`` and the top's tree to the four
+slice pins, and on through each slice's tree to its flops. The period is
+shared out as follows, counted from the mean clock arrival.
+
++-----------------------------+--------+-------------------------------------+
+| share                       | ns     | derivation                          |
++=============================+========+=====================================+
+| chip's reset controller     | 1.0    | clock to output of its flop and the |
+|                             |        | wire to the north edge; the top's   |
+|                             |        | input delay                         |
++-----------------------------+--------+-------------------------------------+
+| top, port to slice pins     | 2.5    | gate, multiplexer and four buffer   |
+|                             |        | stages over 2.1 mm, from the port   |
+|                             |        | near the middle of the north edge   |
+|                             |        | to the pin of ``u_slice0``          |
++-----------------------------+--------+-------------------------------------+
+| arrival at the slice pins   | 3.5    | the sum, the slice's input delay    |
++-----------------------------+--------+-------------------------------------+
+| slice tree                  | 4.5    | 8.51 less 3.5, the setup            |
+|                             |        | uncertainty of 0.255 and a recovery |
+|                             |        | time of 0.25 to 0.37                |
++-----------------------------+--------+-------------------------------------+
+
+The slice is closed against an arrival of 3.5 ns, so the top must bring the
+release to every slice pin by then, and its placement report reads that
+arrival directly.
+
+Trees
+~~~~~
+
+Placement buffers the reset nets for slew and fanout alone, which left the
+slice's reset 17 buffers deep and 3.85 ns from its port to the far RAM
+channels. Every net that reaches 64 or more asynchronous set and reset pins
+is therefore rebuilt before the repair of the placed design
+(flow/scripts/reset_tree.tcl). Its loads are cut by place into clusters of
+at most eight, the library's fanout limit, and each cluster gets a buffer at
+its centre, sized by its estimated load, level by level until at most eight
+nodes within 800 um are left. A root buffer beside the driver serves them. A
+leaf cluster inside one fence keeps its buffer in that fence. The trees are
+marked dont-touch, because the repair would otherwise shrink their buffers
+and split their nets again.
+
++-------------+---------------------------+-------+--------+-----------------+
+| level       | net                       | loads | stages | port to farthest|
+|             |                           |       |        | load (ns)       |
++=============+===========================+=======+========+=================+
+| demod_slice | ``core_rst_n``            | 4,255 | 7      | 2.21            |
++-------------+---------------------------+-------+--------+-----------------+
+| demod       | core reset behind         | 2,672 | 5      | 2.29 to the     |
+|             | ``top_reset_ctrl``, slice |       |        | slice pins      |
+|             | pins included             |       |        |                 |
++-------------+---------------------------+-------+--------+-----------------+
+| demod       | register file reset on    | 563   | 5      |                 |
+|             | ``hclk``                  |       |        |                 |
++-------------+---------------------------+-------+--------+-----------------+
+
 Floorplan check
 ---------------
 
@@ -283,6 +368,13 @@ makes the target fail.
 |                   | ``scan_out[i]``, every flop in one, none ending on a   |
 |                   | synchronizer's first stage                             |
 +-------------------+--------------------------------------------------------+
+| reset trees       | every net that reaches 64 or more asynchronous set and |
+|                   | reset pins buffered, at most eight loads a net and at  |
+|                   | most eight stages                                      |
++-------------------+--------------------------------------------------------+
+| routing lane      | slice: the soft blockage of the lane beside the south  |
+|                   | strip in place, and under 10% of it taken by cells     |
++-------------------+--------------------------------------------------------+
 
 The placement step of each level fails on its own, before this check, on a
 constraint that matches nothing (a warning of the timer in the log of the
@@ -295,61 +387,76 @@ when a supply net's shapes do not form one connected grid.
 Placement results
 -----------------
 
-Figures at the slow corner with ideal clocks and wires estimated from the
-placement. Global placement is the flow's step 3_3; the detailed figures
-follow the repair of slew and fanout, the scan stitching and legalization.
-The slice's numbers that the top uses come from its placed abstract, so the
-top's timing through the slices is an estimate.
+Figures with ideal clocks and wires estimated from the placement, setup at
+the slow corner and hold at both corners. They follow the repair of slew and
+fanout, the reset trees, the scan stitching, legalization and a setup repair
+that keeps pins and logic (flow/scripts/place_repair.tcl). The top times the
+slices by the timing views of the placed slice, so its paths through them are
+estimates. Overflow is that of a global route of the placed level
+(``make layout-congestion``).
 
-+-------------+--------------------+---------+---------+----------+-----------+
-| level       | stage              | WNS (ns)| TNS (ns)| overflow | cell use  |
-+=============+====================+=========+=========+==========+===========+
-| demod_slice | global placement   | +0.76   | 0       | 0.094    |           |
-+-------------+--------------------+---------+---------+----------+-----------+
-| demod_slice | detailed placement | -1.61   | -55.65  |          | 51.4%     |
-+-------------+--------------------+---------+---------+----------+-----------+
-| demod       | global placement   | -0.91   | -2.81   | 0.099    |           |
-+-------------+--------------------+---------+---------+----------+-----------+
-| demod       | detailed placement | -1.38   | -4.13   |          | 56.6%     |
-+-------------+--------------------+---------+---------+----------+-----------+
++-------------+----------+----------+----------+----------+-----------+
+| level       | WNS (ns) | TNS (ns) | hold (ns)| overflow | cell use  |
++=============+==========+==========+==========+==========+===========+
+| demod_slice | +1.04    | 0        | -0.55    | 0        | 51.3%     |
++-------------+----------+----------+----------+----------+-----------+
+| demod       | +1.39    | 0        | +0.09    | 0        | 57.2%     |
++-------------+----------+----------+----------+----------+-----------+
 
-+----------------------------------+---------+
-| paths (detailed placement)       | slack   |
-+==================================+=========+
-| slice decision register          | +1.28   |
-+----------------------------------+---------+
-| slice RAM read, worst of five    | +0.81   |
-+----------------------------------+---------+
-| slice BIST pattern into the RAMs | +0.33   |
-+----------------------------------+---------+
-| slice sample inputs              | +1.72   |
-+----------------------------------+---------+
-| slice byte outputs               | +0.73   |
-+----------------------------------+---------+
-| slice reset recovery             | -1.61   |
-+----------------------------------+---------+
-| byte link out, ``rs_ready`` in   | +1.57,  |
-|                                  | +1.21   |
-+----------------------------------+---------+
-| AHB in, out                      | +2.47,  |
-|                                  | +1.04   |
-+----------------------------------+---------+
-| top reset into the slices        | -1.38   |
-+----------------------------------+---------+
++----------------------------------------+---------+
+| slice paths, setup                     | slack   |
++========================================+=========+
+| lane terms and partial sum             | +1.04   |
++----------------------------------------+---------+
+| decision register                      | +1.68   |
++----------------------------------------+---------+
+| tap file                               | +1.22   |
++----------------------------------------+---------+
+| RAM read, worst of five                | +1.16   |
++----------------------------------------+---------+
+| into the RAMs, functional and BIST     | +2.19,  |
+|                                        | +6.04   |
++----------------------------------------+---------+
+| BIST collars                           | +2.42   |
++----------------------------------------+---------+
+| sample and configuration inputs        | +1.74,  |
+|                                        | +1.76   |
++----------------------------------------+---------+
+| byte, status and BIST outputs          | +1.08,  |
+|                                        | +1.25   |
++----------------------------------------+---------+
+| reset recovery, removal                | +2.25,  |
+|                                        | +0.79   |
++----------------------------------------+---------+
 
-Only the reset fails. ``core_rst_n`` arrives at a slice 5.0 ns into the
-period and its unbuffered fan-out of 4,180 flops reaches the far RAM
-channels about 1,900 um away, so recovery misses by 1.6 ns before any
-timing repair. The top's figure is the same miss seen through the slice's
-timing view. Global routing of the placed slice (``make layout-congestion``)
-exceeds the adjusted capacity at 101 gcell edges by one track each, all in
-the mouth of the channel over ``u_dint_ram1``, with free tracks beside them;
-the top routes without overflow.
++----------------------------------------+---------+
+| top paths, setup                       | slack   |
++========================================+=========+
+| ``rs_ready`` into the merge            | +1.39   |
++----------------------------------------+---------+
+| byte link out                          | +1.82   |
++----------------------------------------+---------+
+| AHB in, out                            | +2.34,  |
+|                                        | +1.91   |
++----------------------------------------+---------+
+| samples in                             | +3.84   |
++----------------------------------------+---------+
+| out of the slices into the merge       | +3.81   |
++----------------------------------------+---------+
+| reset into the slices, in the band     | +2.45,  |
+|                                        | +4.65   |
++----------------------------------------+---------+
+| register file reset                    | +2.77   |
++----------------------------------------+---------+
+| BIST controller                        | +3.20   |
++----------------------------------------+---------+
 
-Before the read data registers were fixed beside the pins, the enable gate
-of each register stood outside its exclusive fence and the worst RAM read
-path missed by 1.52 ns. Fixing the path cells and marking their nets
-dont-touch brought every read path to +0.81 ns or better.
+Every hold miss of the slice lies at a RAM input (``A_BIST_DIN``,
+``A_BIST_ADDR`` and ``A_DIN``, -0.23 ns at the fast corner and -0.55 ns at the
+slow one), where the RAM's hold time of 0.4 to 1.0 ns meets a register
+beside it. The RAM clocks' early schedule and the hold repair behind the
+clock tree are to settle them. The reset reaches the slice pins at 3.01 to
+3.29 ns, within the slice's budget of 3.5 ns.
 
-Not yet checked at this stage: the clock tree, hold, routing, antennas, the
-IR drop and TopMetal density fill.
+Not yet checked at this stage: the clock tree, hold with propagated clocks,
+detailed routing, antennas, the IR drop and TopMetal density fill.

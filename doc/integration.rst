@@ -63,7 +63,11 @@ at most 5.1 ns, with a skew of at most 0.7 ns.
 
 ``core_rst_n`` and ``hresetn`` are asserted asynchronously and released
 synchronously to their own clock by the chip's reset controller, and are
-timed by recovery and removal checks against their input budgets.
+timed by recovery and removal checks against their input budgets. The
+release of ``core_rst_n`` must reach the port within 1.0 ns of the
+``core_clk`` edge, because the rest of the period carries it through the
+top to all four slices and through each slice's reset tree (see the
+floorplan description, section Reset). ``hresetn`` has 5.0 ns.
 ``core_rst_n`` must be held low for at least four ``core_clk`` cycles and
 ``hresetn`` for three ``hclk`` cycles, with the clocks running. Either reset
 can be asserted alone.

@@ -23,7 +23,8 @@ flow_skip = -o $(abspath $(call flow_results,$(1))/1_2_yosys.v) -o $(abspath $(c
 
 SLICE_RESULTS := $(call flow_results,demod_slice)
 TOP_RESULTS := $(call flow_results,demod)
-SHARED_SCRIPTS := $(addprefix flow/scripts/,make_tracks.tcl scan_swap.tcl scan_stitch.tcl supply_checks.tcl placed_checks.tcl)
+SHARED_SCRIPTS := $(addprefix flow/scripts/,make_tracks.tcl scan_swap.tcl scan_stitch.tcl reset_tree.tcl \
+  place_repair.tcl supply_checks.tcl placed_checks.tcl)
 SLICE_SCRIPTS := $(SHARED_SCRIPTS) $(wildcard flow/scripts/slice_*.tcl)
 TOP_SCRIPTS := $(SHARED_SCRIPTS) $(wildcard flow/scripts/top_*.tcl)
 PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
@@ -64,7 +65,7 @@ slice-place: $(LAYOUT_DIR)/demod_slice/placed.def
 # the LEF and one timing view a corner, each corner in a session of its own,
 # from the placed slice; timing through the slice is then an estimate
 $(SLICE_ABSTRACT)/demod_slice.lef: $(LAYOUT_DIR)/demod_slice/placed.def flow/scripts/slice_abstract.tcl
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(call flow,demod_slice) run RUN_SCRIPT=$(abspath flow/scripts/slice_abstract.tcl) \
 	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_DIR=$(abspath $(@D)) || exit 1; \
 	done

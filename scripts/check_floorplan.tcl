@@ -313,6 +313,60 @@ foreach flop $flops {
 }
 rule [expr { $off_enable == 0 }] "scan enable of every scan flop from scan_en ($off_enable not)"
 
+# reset trees
+# every net that reaches 64 or more asynchronous set and reset pins is a
+# buffered tree, with at most eight loads a net and at most eight stages
+proc reset_tree { net depth } {
+  set fanout 0
+  set widest 0
+  set loads 0
+  set deepest $depth
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    if { [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
+      lassign [reset_tree [[$inst findITerm X] getNet] [expr { $depth + 1 }]] more_loads more_widest more_deepest
+      incr loads $more_loads
+      set widest [expr { max($widest, $more_widest) }]
+      set deepest [expr { max($deepest, $more_deepest) }]
+    } else {
+      incr loads
+    }
+  }
+  return [list $loads [expr { max($fanout, $widest) }] $deepest]
+}
+
+set reset_roots {}
+foreach inst $cells {
+  foreach name {RESET_B SET_B} {
+    set iterm [$inst findITerm $name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    while { 1 } {
+      set driver [driver_of $net]
+      if { $driver eq "NULL" || [string match "*dbBTerm*" $driver]
+           || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    dict incr reset_roots $net
+  }
+}
+dict for { net count } $reset_roots {
+  if { $count < 64 } {
+    continue
+  }
+  lassign [reset_tree $net 0] loads widest deepest
+  rule [expr { $widest <= 8 && $deepest <= 8 }] \
+    "reset tree of [$net getName]: $loads loads, at most $widest a net, $deepest stages"
+}
+
 # chains
 # a chain runs from scan_in[i] through SCD and Q of each flop, or through a
 # lock-up latch, to scan_out[i]; at the top, a chain that enters a slice's
@@ -445,6 +499,31 @@ if { $level eq "demod_slice" } {
     set strip_west [tcl::mathfunc::min {*}[dict values $west]]
     set column [expr { $strip_west - $core_lx }]
     rule [expr { $column >= 180.0 }] "west column [format %.1f $column] um wide, 180 um or more"
+
+    # the lane beside the south strip, from the channel over u_dint_ram2 to
+    # the logic region, is a soft blockage that cells leave almost empty
+    set lane_ux [expr { $strip_west - $::env(RAM_HALO) }]
+    set lane [list [expr { $lane_ux - $::env(SOUTH_LANE_WIDTH) }] [dict get $north u_dint_ram2] \
+      $lane_ux [expr { [dict get $north u_dint_ram0] + $::env(RAM_HALO) }]]
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      lassign [box_um [$blockage getBBox]] bx1 by1 bx2 by2
+      if { [$blockage isSoft] && $bx1 <= [lindex $lane 0] + 0.01 && $by1 <= [lindex $lane 1] + 0.01
+           && $bx2 >= [lindex $lane 2] - 0.01 && $by2 >= [lindex $lane 3] - 0.01 } {
+        set blocked 1
+      }
+    }
+    set lane_cells 0.0
+    foreach inst $cells {
+      if { [centre_in $inst $lane] } {
+        set master [$inst getMaster]
+        set lane_cells [expr { $lane_cells + [um [$master getWidth]] * [um [$master getHeight]] }]
+      }
+    }
+    lassign $lane lx1 ly1 lx2 ly2
+    set lane_density [expr { 100.0 * $lane_cells / (($lx2 - $lx1) * ($ly2 - $ly1)) }]
+    rule [expr { $blocked && $lane_density < 10.0 }] \
+      "routing lane beside the south strip, [format %.0f $::env(SOUTH_LANE_WIDTH)] um: soft blockage [expr { $blocked ? "present" : "missing" }], [format %.1f $lane_density]% cells"
   }
 
   set misplaced {}

@@ -37,7 +37,7 @@ uncertainty_ns = [0.05, 0.255]
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func", "mbist"]
-input_ns = [0.0, 3.0]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "hresetn"

@@ -39,7 +39,7 @@ output_ns = [0.0, 6.0]
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func", "mbist"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 3.5]
 
 [[timing.port]]
 name = "scan_out*"

@@ -36,6 +36,10 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_checks.tcl
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# reset trees ahead of the repair, setup repair once the cells are legal
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/reset_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
 # routing
 # signals stop at TopMetal1, and TopMetal2 carries only the supplies
 export MIN_ROUTING_LAYER = Metal2

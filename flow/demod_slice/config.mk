@@ -27,6 +27,7 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_floorplan.tcl
 export RAM_HALO = 6.0
 export RAM_CHANNEL = 80.0
+export SOUTH_LANE_WIDTH = 90.0
 
 # power grid
 export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
@@ -40,6 +41,10 @@ export SLICE_DENSE_WIDTH = 460.0
 # scan chains are stitched once the flops have their places
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# reset trees ahead of the repair, setup repair once the cells are legal
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/reset_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # routing
 export MIN_ROUTING_LAYER = Metal2

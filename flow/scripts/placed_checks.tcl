@@ -92,9 +92,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# placed timing at the slow corner
+# placed timing, setup at the slow corner and hold at both
 report_worst_slack -max
 report_tns -max
+report_worst_slack -min
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_design_area
 

@@ -54,10 +54,19 @@ foreach { wrapper y orient } $placement {
   create_blockage -region [list $x1 $y1 $x2 $y2]
 }
 
+# routing lane beside the south strip
+# About 250 nets of u_dint_ram1 and u_dint_ram2 leave their channels westward
+# and climb the column to the logic region. A soft blockage keeps global
+# placement out of the lane that they need, and legalization may still use it.
+set strip_top [expr { $core_ly + 3 * $ram_height + 2 * $channel + $halo }]
+set lane $::env(SOUTH_LANE_WIDTH)
+create_blockage -region [list [expr { $ram_x - $halo - $lane }] [expr { $core_ly + $ram_height }] \
+  [expr { $ram_x - $halo }] $strip_top] -soft
+
 # wrapper cells
 # each wrapper's own cells, with the gates in front of them that serve
-# nothing else (the enable gates of the read data register, the tie cells
-# and the access logic of the RAM), form one group
+# nothing else (the access logic of the RAM and the tie cells), form one
+# group
 proc wrapper_cells { wrapper memory } {
   set members {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -133,12 +142,12 @@ foreach { wrapper kind y1 y2 } $fences {
 }
 
 # read data registers
-# every data-out pin reaches its register flop through the register's enable
-# gates, and all are fixed in the rows next to the pin: the gates in the
-# nearest row, the flops of alternate pins in the two rows beyond, since a
-# flop is wider than the pin pitch. The nets between them are marked
-# dont-touch, because a repair buffer would join no fence and be placed
-# outside the channel.
+# every data-out pin reaches its register flop through at most three gates
+# (none while the read data clock is gated), and all are fixed in the rows
+# next to the pin: the gates in the nearest row, the flops of alternate pins
+# in the two rows beyond, since a flop is wider than the pin pitch. The nets
+# between them are marked dont-touch, because a repair buffer would join no
+# fence and be placed outside the channel.
 
 # the cells from a net to the first flop D pin, at most depth gates deep
 proc path_to_flop { net depth } {
