@@ -88,7 +88,7 @@ ci-tools:
 CI_JOBS ?= 12
 
 ci-function:
-	$(SIGNOFF) run -j $(CI_JOBS) signoff/demod.toml --only lock,design,bench,mutants --out build/ci/demod.function
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/demod.toml --only lock,design,bench,mutants,coverage --out build/ci/demod.function
 
 ci-place:
 	$(MAKE) --no-print-directory place
