@@ -73,9 +73,6 @@ module byte_pack (
     assign group_valid[channel] = releasing;
     assign group_start[channel] = pack_start & (pack_channel == 1'(channel));
 
-    pair_released: assert property (@(posedge clk) disable iff (!rst_n)
-      (pair_here && releasing) |-> (release_index > 5'd12 + 5'(pack_decoder)));
-    take_offered: assert property (@(posedge clk) disable iff (!rst_n) group_take[channel] |-> releasing);
   end
 
   assign idle = ~g_channel[0].releasing & ~g_channel[1].releasing;

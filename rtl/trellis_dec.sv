@@ -209,7 +209,6 @@ module trellis_dec (
   assign context_next = {ctx_in, context_now[64 * CONTEXT_WORDS - 1:64]};
   assign ctx_out = context_now[63:0];
 
-  shift_when_idle: assert property (@(posedge clk) disable iff (!rst_n) (ctx_shift || restart) |-> idle && !soft_valid);
 
   // run state and counters
   always_ff @(posedge core_clock or negedge rst_n) begin
@@ -393,7 +392,6 @@ module trellis_dec (
 
     assign normalized_metrics[8 * state +: 8] = selected[7:0];
 
-    spread_fits: assert property (@(posedge clk) disable iff (!rst_n) norm_valid |-> selected[9:8] == 2'b00);
   end
 
   // path metric banks
@@ -442,7 +440,6 @@ module trellis_dec (
     end
   end
 
-  write_buffer_held: assert property (@(posedge clk) disable iff (!rst_n) norm_valid |-> !write_pending || request_free);
 
   // survivor port
   // writes go first, so that a traceback never reads a word before the step
@@ -510,10 +507,6 @@ module trellis_dec (
     end
   end
 
-  // an idle decoder has traced every due decoder that has had its symbol
-  trace_position: assert property (@(posedge clk) disable iff (!rst_n)
-    idle |-> read_decoder == idle_decoder && proc_decoder == idle_decoder && read_part == '0 && proc_part == '0);
-  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) start_now |-> idle);
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     assign surv_write_data[8 * lane +: 8] = request_byte;
@@ -541,7 +534,6 @@ module trellis_dec (
   end
 
   // a round is traced before the next one is due
-  round_in_order: assert property (@(posedge clk) disable iff (!rst_n) (norm_valid && norm_due) |-> (tb_pending >> norm_decoder) == '0);
 
   always_ff @(posedge core_clock or negedge rst_n) begin
     if (!rst_n) begin

@@ -935,4 +935,32 @@ module trellis_tb;
     end
   end
 
+  // invariants inside the decoder and byte packing
+  // these hold only from a reset state, so they stay in the unit bench: in the
+  // whole design the slices run a few cycles from their power-up state before
+  // the delayed reset reaches them
+  shift_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    (u_trellis.ctx_shift || u_trellis.restart) |-> u_trellis.idle && !u_trellis.soft_valid);
+  write_buffer_held: assert property (@(posedge clk) disable iff (!rst_n)
+    u_trellis.norm_valid |-> !u_trellis.write_pending || u_trellis.request_free);
+  trace_position: assert property (@(posedge clk) disable iff (!rst_n)
+    u_trellis.idle |-> u_trellis.read_decoder == u_trellis.idle_decoder && u_trellis.proc_decoder == u_trellis.idle_decoder
+                     && u_trellis.read_part == '0 && u_trellis.proc_part == '0);
+  start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) u_trellis.start_now |-> u_trellis.idle);
+  round_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    (u_trellis.norm_valid && u_trellis.norm_due) |-> (u_trellis.tb_pending >> u_trellis.norm_decoder) == '0);
+
+  for (genvar state = 0; state < 4; state++) begin : g_spread
+    spread_fits: assert property (@(posedge clk) disable iff (!rst_n)
+      u_trellis.norm_valid |-> u_trellis.g_normalize[state].selected[9:8] == 2'b00);
+  end
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_pack_checks
+    pair_released: assert property (@(posedge clk) disable iff (!rst_n)
+      (u_pack.g_channel[channel].pair_here && u_pack.g_channel[channel].releasing)
+        |-> (u_pack.g_channel[channel].release_index > 5'd12 + 5'(u_pack.pack_decoder)));
+    take_offered: assert property (@(posedge clk) disable iff (!rst_n)
+      u_pack.group_take[channel] |-> u_pack.g_channel[channel].releasing);
+  end
+
 endmodule
