@@ -17,3 +17,4 @@ place_top_reset_tree,2026-12-22,57c266e+,demod,place,1.44,0.00,,,,8077538,,"Rese
 place_top_root_buffer,2026-12-22,57c266e+,demod,place,1.39,0.00,,,,8078627,,"Root buffer beside every tree's driver, no tree net over 800 um: slice pins at 3.01 to 3.29 ns. Estimate through the slice's placed views"
 place_final_slice,2026-12-22,7bb9e16+,demod_slice,place,1.04,0.00,-0.55,0,,1245667,25064,"Final placement at 8.51 ns: worst is the lane terms. Hold with ideal clocks, every miss at a RAM input (-0.23 at fast). 35 s for make place"
 place_final_top,2026-12-22,7bb9e16+,demod,place,1.39,0.00,0.09,0,,8078627,12049,"Final placement: worst is rs_ready into the merge. Area counts the four slices. Estimate through the slice's placed views"
+signoff_mutants_partselect,2026-12-22,3c1b033,demod,signoff,,,,,,,,"Function checks with mutants. The mutation netlist failed 10 of 12 runs on a part-select write with a variable base, which Yosys writes wrongly; the RTL now writes such fields through constant positions"
