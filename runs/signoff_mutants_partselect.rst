@@ -47,4 +47,4 @@ in the RTL.
    * - after (3c1b033)
      - 12 of 12
      - 12 of 12
-     - 28 of 30 and 17 of 20 caught after the better tests of 24122c7
+     - 28 of 30 and 17 of 20 caught with the better tests of bf1bc02

@@ -23,7 +23,7 @@ Figures name the run that gave them; runs are listed in `runs/runs.csv`.
 | cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,049 logic cells | `place_final_top` |
 | utilization, slice and band | 53%, 58% | 51.3%, 57.2% | `place_final_slice`, `place_final_top` |
 | outline | 2:1 | die 4,147.20 x 2,062.62 um (2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | `place_final_top` |
-| testbench | passes, with mutants and coverage | 12 of 12 runs pass in 28 s; mutants: 28 of 30 and 17 of 20 caught; 99.5% of lines and 97.6% of branches | sign-off `bench`, `mutants` and `coverage`, 3c1b033 and 0acc594 |
+| testbench | passes, with mutants and coverage | 12 of 12 runs pass in 28 s; mutants: 28 of 30 and 17 of 20 caught; 99.5% of lines and 97.6% of branches | sign-off `bench`, `mutants` and `coverage`, bf1bc02 and 0acc594 |
 
 Cell counts leave out buffers, ties and the RAMs. The slice is 47% over its planned size, because the tap file, lanes and context chain of the equalizer alone take about 15,000 cells. It is neither padded nor cut, and the outline is derived from the real size in the floorplan description.
 
