@@ -46,6 +46,35 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/reset_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
+# clock tree
+# Leaves of at most eight, the library's fanout limit. The RAM clock pins
+# stay off the tree while it is built and are then fed from the point that
+# brings their clock RAM_CLOCK_LEAD (ns) ahead of their read data registers.
+# The RAMs in the pin channels then get input buffers of their own.
+export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/ram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/slice_cts.tcl
+export RAM_CLOCK_LEAD = 0.65
+
+# repair behind the tree
+# the hook reads the constraints again and repairs both corners itself; hold
+# into the RAMs needs a margin, and pins and logic are kept as in placement
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+export SKIP_PIN_SWAP = 1
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+
+# repair on the routed wires
+# the global route's own repair is left out, since its routes still overflow
+# where the detailed routes later run long, and the repair follows the
+# detailed route on extracted wires
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/routed_repair.tcl
+
+# filler cells only, since the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,41 @@
+# repair on the routed wires
+# The nets into the RAMs of the pin channels leave the channel's mouth and
+# climb the column beside the strip, so their routes come out far longer than
+# the global route planned. Slew, load, setup and hold are repaired on the
+# extracted wires, and the nets that this touched are routed again, in two
+# rounds. The kit's extraction rules are nominal, so the slow corner takes
+# 12% more capacitance and the fast one 12% less, as sign-off does. The
+# margins are smaller than behind the clock tree, since the wires are known,
+# but slew keeps a fifth of the limit in hand, since the RAMs' address pins
+# allow far less than the cells.
+source $::env(FLOW_SCRIPTS)/fence_repairs.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set nominal $::env(RESULTS_DIR)/5_2_route_nominal.spef
+
+foreach round {1 2} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $nominal
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  foreach { corner scale } {slow 1.12 fast 0.88} {
+    set spef $::env(RESULTS_DIR)/5_2_route_$corner.spef
+    set file [open $spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $spef
+  }
+  puts "routed repair, round $round"
+  report_worst_slack -max
+  report_worst_slack -min
+
+  global_route -start_incremental
+  repair_design -slew_margin 20
+  repair_timing -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -verbose
+  fence_repairs
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+file delete $nominal

@@ -1,0 +1,3 @@
+source $::env(FLOW_SCRIPTS)/ram_clock_schedule.tcl
+source $::env(FLOW_SCRIPTS)/ram_input_buffers.tcl
+source $::env(FLOW_SCRIPTS)/cts_repair.tcl
