@@ -59,8 +59,18 @@ signoff-top: signoff-slice
 	$(MAKE) --no-print-directory $(TOP_FINAL)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml
 
+# the own checks read both routed netlists and their extracted parasitics
+SLICE_VIEWS_DIR := build/layout/demod_slice/views
+TOP_VIEWS_DIR := build/layout/demod/views
+ROUTED_CHECKS := CHECK_SLICE_NETLIST=$(SLICE_VIEWS_DIR)/demod_slice.v CHECK_TOP_NETLIST=$(TOP_VIEWS_DIR)/demod.v \
+	NETLIST=$(TOP_VIEWS_DIR)/demod.v \
+	FLAT_TOP_SPEF_SLOW=$(TOP_VIEWS_DIR)/demod_slow.spef FLAT_TOP_SPEF_FAST=$(TOP_VIEWS_DIR)/demod_fast.spef \
+	FLAT_SLICE_SPEF_SLOW=$(SLICE_VIEWS_DIR)/demod_slice_slow.spef \
+	FLAT_SLICE_SPEF_FAST=$(SLICE_VIEWS_DIR)/demod_slice_fast.spef
+
 signoff-own: signoff-top
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	$(MAKE) --no-print-directory top-views
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ROUTED_CHECKS)
 
 # continuous integration
 CI_STEPS := ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan

@@ -127,6 +127,13 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# port paths
+# Each level's sign-off times its ports against the mean clock arrival at its
+# own registers. Flat, that mean takes in every slice flop and no longer
+# matches the budgets, so only paths between registers are judged here.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
 # slack
 foreach {check side} {setup max hold min} {
   set slack [worst_slack -$side]
