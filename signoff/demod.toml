@@ -65,11 +65,12 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# views of the routed slice
 [[macro]]
 name = "demod_slice"
-lef = "$slice_views/demod_slice.lef"
+lef = "build/layout/demod_slice/views/demod_slice.lef"
 gds = "build/layout/demod_slice/final.gds"
-lib = { slow = "$slice_views/demod_slice_slow.lib", typical = "$slice_views/demod_slice_typ.lib", fast = "$slice_views/demod_slice_fast.lib" }
+lib = { slow = "build/layout/demod_slice/views/demod_slice_slow.lib", typical = "build/layout/demod_slice/views/demod_slice_typ.lib", fast = "build/layout/demod_slice/views/demod_slice_fast.lib" }
 
 # configuration and status handshakes between core_clk and hclk
 [[crossing]]
@@ -86,8 +87,26 @@ reason = "held configuration and status words, loaded only when the synchronized
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["u_reset_ctrl.u_register_reset.stage1", "u_reset_ctrl.u_register_reset.stage2"]
 modes = ["func", "mbist"]
 reason = "core_rst_n enters the hclk domain only through the reset_sync of the register file"
+
+# register file bits that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]",
+  "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+  "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+  "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "registers are word-aligned, SEQ is taken like NONSEQ, and no register has a writable field in the write data bits listed"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[26]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]"]
+reason = "bits that every readable register returns as 0"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -97,3 +116,20 @@ reason = "scan flops and chains are put in by the layout flow after the first gl
 
 [power]
 mode = "func"
+# the six TopMetal2 taps of each net, three on the north edge and three on the south
+sources.VDD = [
+  ["TopMetal2", 20.00, 5.00],
+  ["TopMetal2", 1662.88, 5.00],
+  ["TopMetal2", 3305.76, 5.00],
+  ["TopMetal2", 20.00, 2057.62],
+  ["TopMetal2", 1662.88, 2057.62],
+  ["TopMetal2", 3305.76, 2057.62],
+]
+sources.VSS = [
+  ["TopMetal2", 841.44, 5.00],
+  ["TopMetal2", 2484.32, 5.00],
+  ["TopMetal2", 4127.20, 5.00],
+  ["TopMetal2", 841.44, 2057.62],
+  ["TopMetal2", 2484.32, 2057.62],
+  ["TopMetal2", 4127.20, 2057.62],
+]

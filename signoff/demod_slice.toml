@@ -62,6 +62,12 @@ load_ff = 10
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the clock muxes and reset bypasses of test mode all stand in the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice holds no clock mux or reset bypass, so test_mode reaches no cell; the port stays in the slice's fixed port list"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -70,3 +76,86 @@ reason = "scan flops and chains are put in by the layout flow after the first gl
 
 [power]
 mode = "func"
+# fed only where the top's TopMetal2 combs join the TopMetal1 straps, at each
+# strap end's joint nearest the middle of the slice and only where all four
+# copies have it (make feed-points)
+sources.VDD = [
+  ["TopMetal1", 44.80, 1815.18],
+  ["TopMetal1", 44.80, 137.16],
+  ["TopMetal1", 59.80, 1815.18],
+  ["TopMetal1", 59.80, 137.16],
+  ["TopMetal1", 104.80, 1815.18],
+  ["TopMetal1", 104.80, 137.16],
+  ["TopMetal1", 119.80, 1815.18],
+  ["TopMetal1", 119.80, 137.16],
+  ["TopMetal1", 224.80, 1815.18],
+  ["TopMetal1", 224.80, 137.16],
+  ["TopMetal1", 239.80, 1815.18],
+  ["TopMetal1", 239.80, 137.16],
+  ["TopMetal1", 284.80, 1815.18],
+  ["TopMetal1", 284.80, 137.16],
+  ["TopMetal1", 299.80, 1815.18],
+  ["TopMetal1", 299.80, 137.16],
+  ["TopMetal1", 344.80, 1815.18],
+  ["TopMetal1", 344.80, 137.16],
+  ["TopMetal1", 359.80, 1815.18],
+  ["TopMetal1", 359.80, 137.16],
+  ["TopMetal1", 464.80, 1815.18],
+  ["TopMetal1", 464.80, 137.16],
+  ["TopMetal1", 479.80, 1815.18],
+  ["TopMetal1", 479.80, 137.16],
+  ["TopMetal1", 524.80, 1815.18],
+  ["TopMetal1", 524.80, 137.16],
+  ["TopMetal1", 584.80, 1815.18],
+  ["TopMetal1", 584.80, 137.16],
+  ["TopMetal1", 644.80, 1815.18],
+  ["TopMetal1", 644.80, 137.16],
+  ["TopMetal1", 704.80, 1815.18],
+  ["TopMetal1", 704.80, 137.16],
+  ["TopMetal1", 764.80, 1815.18],
+  ["TopMetal1", 764.80, 137.16],
+  ["TopMetal1", 884.80, 1815.18],
+  ["TopMetal1", 884.80, 137.16],
+  ["TopMetal1", 944.80, 1815.18],
+  ["TopMetal1", 944.80, 137.16],
+]
+sources.VSS = [
+  ["TopMetal1", 74.80, 1824.18],
+  ["TopMetal1", 74.80, 146.16],
+  ["TopMetal1", 89.80, 1824.18],
+  ["TopMetal1", 89.80, 146.16],
+  ["TopMetal1", 134.80, 1824.18],
+  ["TopMetal1", 134.80, 146.16],
+  ["TopMetal1", 149.80, 1824.18],
+  ["TopMetal1", 149.80, 146.16],
+  ["TopMetal1", 254.80, 1824.18],
+  ["TopMetal1", 254.80, 146.16],
+  ["TopMetal1", 269.80, 1824.18],
+  ["TopMetal1", 269.80, 146.16],
+  ["TopMetal1", 314.80, 1824.18],
+  ["TopMetal1", 314.80, 146.16],
+  ["TopMetal1", 329.80, 1824.18],
+  ["TopMetal1", 329.80, 146.16],
+  ["TopMetal1", 374.80, 1824.18],
+  ["TopMetal1", 374.80, 146.16],
+  ["TopMetal1", 434.80, 1824.18],
+  ["TopMetal1", 434.80, 146.16],
+  ["TopMetal1", 449.80, 1824.18],
+  ["TopMetal1", 449.80, 146.16],
+  ["TopMetal1", 494.80, 1824.18],
+  ["TopMetal1", 494.80, 146.16],
+  ["TopMetal1", 554.80, 1824.18],
+  ["TopMetal1", 554.80, 146.16],
+  ["TopMetal1", 674.80, 1824.18],
+  ["TopMetal1", 674.80, 146.16],
+  ["TopMetal1", 734.80, 1824.18],
+  ["TopMetal1", 734.80, 146.16],
+  ["TopMetal1", 794.80, 1824.18],
+  ["TopMetal1", 794.80, 146.16],
+  ["TopMetal1", 854.80, 1824.18],
+  ["TopMetal1", 854.80, 146.16],
+  ["TopMetal1", 914.80, 1824.18],
+  ["TopMetal1", 914.80, 146.16],
+  ["TopMetal1", 974.80, 1824.18],
+  ["TopMetal1", 974.80, 146.16],
+]
