@@ -39,7 +39,7 @@ ROUTE_SCRIPTS := $(addprefix flow/scripts/,route_layers.tcl routed_repair.tcl fe
 
 .PHONY: floorplan place slice-floorplan slice-place slice-abstract slice-cts slice-route slice-final slice-views \
 	top-floorplan top-place top-cts top-route top-final top-views feed-points \
-	floorplan-check check-floorplan layout-images layout-congestion
+	floorplan-check check-floorplan layout-images layout-images-routed layout-congestion
 
 floorplan: slice-floorplan top-floorplan
 
@@ -216,6 +216,19 @@ layout-images: $(LAYOUT_DIR)/demod_slice/placed.def $(LAYOUT_DIR)/demod/placed.d
 	    IMAGE_HIDDEN_LAYERS="$$( [ $$level = demod ] && echo Metal5 TopMetal1 )" \
 	    IMAGE_FILE=$(abspath doc/images)/$$level.png \
 	    IMAGE_CONGESTION=$(abspath $(LAYOUT_DIR)/images)/$${level}_congestion.png || exit 1; \
+	done
+
+# the routed levels, each with its own views
+layout-images-routed: $(SLICE_DIR)/final.def $(TOP_DIR)/final.def
+	@mkdir -p -m 700 $(LAYOUT_DIR)/xdg
+	for level in demod_slice demod; do \
+	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR)/xdg) \
+	  $(call flow,$$level,$$( [ $$level = demod ] && echo final || echo base )) run OPENROAD_EXE=$(OPENROAD) \
+	    RUN_SCRIPT=$(abspath flow/scripts/write_images.tcl) \
+	    RUN_LOG_NAME_STEM=images_routed IMAGE_DEF=$(abspath $(LAYOUT_DIR))/$$level/final.def IMAGE_ROUTED=1 \
+	    IMAGE_WIDTH=$$( [ $$level = demod ] && echo 1600 || echo 700 ) \
+	    IMAGE_HIDDEN_LAYERS="$$( [ $$level = demod ] && echo TopMetal2 )" \
+	    IMAGE_FILE=$(abspath doc/images)/$${level}_routed.png || exit 1; \
 	done
 
 # congestion of each placed level by a global route, outside the CI
