@@ -338,9 +338,11 @@ Slice ports
 -----------
 
 Every slice port is on the north edge and in the ``core_clk`` domain. Every
-input is registered inside the slice except ``core_rst_n``, ``scan_en`` and
-``test_mode``, which go straight to the reset tree and the scan and test
-enables. Every output comes from a flop. Channel 0 of the slice is its even
+input is registered inside the slice except ``core_rst_n`` and ``scan_en``,
+which go straight to the reset tree and to the scan enables and the clock
+gates' test enables. ``test_mode`` reaches no cell in the slice, since the
+clock muxes and reset bypasses of test mode all stand in the top. Every
+output comes from a flop. Channel 0 of the slice is its even
 channel.
 
 .. list-table::
