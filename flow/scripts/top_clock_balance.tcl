@@ -101,4 +101,25 @@ insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [lmap pin $reset_load
   -buffer_name fabric_reset_delay -net_name fabric_reset_delay
 puts "reset delay: [llength $reset_loads] pins of the fabric reset_sync behind a delay cell"
 
+# scan inputs of the top's own chains
+# In shift their budget counts from the mean clock arrival of all the top's
+# registers, and the band's flops that start the chains are clocked later,
+# which left hold 3 ps at the fast corner. The flow repairs only the
+# functional mode, where scan_in is held, so each gets a delay cell.
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] || [$bterm getNet] eq "NULL" } {
+    continue
+  }
+  set flops [lsearch -all -inline -regexp [lmap iterm [[$bterm getNet] getITerms] {
+    list [[[$iterm getInst] getMaster] getName] $iterm }] {^sg13g2_sdf}]
+  if { [llength $flops] == 0 } {
+    continue
+  }
+  set pins [lmap flop $flops { sta::db_to_sta_pin [lindex $flop 1] }]
+  lassign [[lindex $flops 0 1] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pins \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name scan_in_delay_$index -net_name scan_in_delay_$index
+}
+
 source $::env(FLOW_SCRIPTS)/cts_repair.tcl

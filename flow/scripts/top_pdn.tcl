@@ -20,6 +20,7 @@ set die_uy [expr { [[$block getDieArea] yMax] / double($dbu) }]
 # strap of the slices and of the band. Fingers of 5 um at 18 um a pair keep
 # TopMetal2 under its 70% density limit next to a spine.
 set spine_width 40.0
+set spine_slit 4.0
 set finger_width 5.0
 set finger_pitch 18.0
 set gap 5.0
@@ -97,13 +98,25 @@ foreach { region_ly region_uy edge } [list $north_ly $north_uy north $south_ly $
       supply_box $net $left $y $right [expr { $y + $finger_width }]
     }
 
+    # TopMetal2 wider than 30 um needs slits (rule Slt.c.TM2), so a spine is
+    # two strips with a gap between them, joined by its fingers and solid
+    # only under the tap
+    set strip [expr { ($spine_width - $spine_slit) / 2.0 }]
     if { $edge eq "north" } {
-      supply_box $net $x $region_ly [expr { $x + $spine_width }] $die_uy
-      supply_tap $net $x [expr { $die_uy - $tap_depth }] [expr { $x + $spine_width }] $die_uy
+      set spine_ly $region_ly
+      set spine_uy $die_uy
+      set tap_ly [expr { $die_uy - $tap_depth }]
+      set tap_uy $die_uy
     } else {
-      supply_box $net $x 0.0 [expr { $x + $spine_width }] $top
-      supply_tap $net $x 0.0 [expr { $x + $spine_width }] $tap_depth
+      set spine_ly 0.0
+      set spine_uy $top
+      set tap_ly 0.0
+      set tap_uy $tap_depth
     }
+    supply_box $net $x $spine_ly [expr { $x + $strip }] $spine_uy
+    supply_box $net [expr { $x + $strip + $spine_slit }] $spine_ly [expr { $x + $spine_width }] $spine_uy
+    supply_box $net $x $tap_ly [expr { $x + $spine_width }] $tap_uy
+    supply_tap $net $x $tap_ly [expr { $x + $spine_width }] $tap_uy
   }
 }
 
