@@ -18,3 +18,15 @@ place_top_root_buffer,2026-12-22,57c266e+,demod,place,1.39,0.00,,,,8078627,,"Roo
 place_final_slice,2026-12-22,7bb9e16+,demod_slice,place,1.04,0.00,-0.55,0,,1245667,25064,"Final placement at 8.51 ns: worst is the lane terms. Hold with ideal clocks, every miss at a RAM input (-0.23 at fast). 35 s for make place"
 place_final_top,2026-12-22,7bb9e16+,demod,place,1.39,0.00,0.09,0,,8078627,12049,"Final placement: worst is rs_ready into the merge. Area counts the four slices. Estimate through the slice's placed views"
 signoff_mutants_partselect,2026-12-22,3c1b033,demod,signoff,,,,,,,,"Function checks with mutants. The mutation netlist failed 10 of 12 runs on a part-select write with a variable base, which Yosys writes wrongly; the RTL now writes such fields through constant positions"
+cts_slice_ram_ancestors,2026-12-22,24122c7+,demod_slice,cts,0.92,0.00,0.10,,,1260400,,"RAM clocks hung only on the tree points between the read data clock gate and the root: the three channel RAMs led their read data by 0.93 to 1.23 ns, outside 0.5 to 0.8. 749 clock buffers, skew 121 ps"
+cts_slice_ram_clocks,2026-12-22,24122c7+,demod_slice,cts,0.72,0.00,0.10,,,1259241,,"RAM clocks on branches of their own from any free tree point, with delay stages: leads 0.59 to 0.69 ns. 729 clock buffers, flops from 1.95 to 2.11 ns at slow. 132 hold buffers at a margin of 0.1. Estimated wires"
+route_slice_grt_repair,2026-12-22,24122c7+,demod_slice,route,-0.41,,0.04,1461,0,,,"Global route with repair at layer adjustments of 0.65, 0.5 and 0.15: 1,461 tracks over, detailed route clean in 72 s. Sign-off: setup -0.41 and slew 1.07 ns at u_dint_ram2 A_DIN, RAM clock nets unreadable in the netlist"
+route_slice_fenced,2026-12-22,24122c7+,demod_slice,route,-0.51,,0.00,1469,0,1263109,,"Global route repair off, repair cells fenced with their loads, one repair on the nominal extraction: +0.19 there, -0.51 at slow with 12% more capacitance"
+route_slice_slew_margin,2026-12-22,24122c7+,demod_slice,final,0.63,0.00,0.06,1469,0,1262554,,"Two rounds of repair on the extraction scaled per corner: slow +0.63 / +0.23, fast +1.68 / +0.06. Sign-off: slack passes, slew over at A_ADDR of u_dint_ram1 and u_dint_ram2 (0.79 ns against 0.595), scan_in without port buffers"
+final_slice,2026-12-22,24122c7+,demod_slice,final,0.62,0.00,0.07,1481,0,1262594,,"Own input buffers in each channel RAM's fence for the 20 nets that reach two channel RAMs, scan_in buffered: slow +0.62 / +0.22, fast +1.70 / +0.07. Router and antennas clean, IR 0.10% from the 38 joints a net"
+route_top_unbalanced,2026-12-22,24122c7+,demod,final,0.89,0.00,0.07,29,0,,,"Top with the routed slice views: slice pins at 0.65 ns, band flops at 3.0 to 3.3 ns, fabric tree at 0.8 ns. Flat timing: capture and shift hold -1.89 ns (slow) from core_clk to hclk flops. Estimate through the slice views"
+final_top,2026-12-22,24122c7+,demod,final,1.05,0.00,0.06,37,0,8094661,,"Fabric tree delayed by 18 buffers to meet the core tree behind the muxes; 506 antenna diodes at slice pins; 183 hold buffers. Estimate through the slice views; area counts the four slices"
+signoff_slice,2026-12-22,30fb29f+,demod_slice,signoff,0.687,0.00,0.095,,0,1262594,24243,"Whole sign-off run with --record: SIGNOFF PASS. IR 0.098% fed at the 38 joints a net, 25.35 mW, clock latency 1.86 ns and skew 0.41 ns in the slice, cells at 53.1% of the area left for them. DRC took 1,333 s of the run"
+signoff_top_first,2026-12-22,5c15125+,demod,signoff,1.04,0.00,-0.006,,,8094661,11180,"First whole run of the routed top: structure (unused register bits), crossings (reset entry on every load), scan_in port buffers, removal -0.006 ns in capture at the fabric's reset_sync, and LVS waiting for the slice's own run"
+flat_routed,2026-12-22,30fb29f,demod,signoff,0.619,0.00,0.060,,,,,"Flat timing of both routed levels, both corners, every mode, paths between registers: insertion 3.260 ns and skew 0.508 ns from the top's clock input to the 17,020 slice flops. Before the fix its hold misses were all port paths"
+signoff_top_drc,2026-12-22,51d6a6b+,demod,signoff,1.043,0.00,0.003,,12,8094686,11180,"Whole run with --record: every check but drc passes. Twelve Slt.c.TM2 at the 40 um TopMetal2 spines of the six taps a net. Hold +0.003 ns in shift and capture at a scan input of the top's own chains. IR 0.135% with each slice at 25.35 mW. DRC took 3,001 s"

@@ -1,4 +1,21 @@
 name,figure,value
+demod,bench_channel_ksps,10793
+demod,bench_load_end_ns,526875
+demod,bench_load_start_ns,6209
+demod,bench_switch_cycles,77
+demod,cell_area_um2,316658
+demod,core_area_um2,8.43971e+06
+demod,die_area_um2,8.5541e+06
+demod,excepted_endpoints,1972
+demod,exceptions,16
+demod,hold_slack_ns,0.003374
+demod,max_delays_ns,18.51
+demod,period_ns,8.51
+demod,power_mw,125.519
+demod,setup_slack_ns,1.04348
+demod,synth_cells,12001
+demod,timed_endpoints,37201
+demod,wire_length_um,1.1801e+06
 demod_slice,bench_channel_ksps,10793
 demod_slice,bench_load_end_ns,526875
 demod_slice,bench_load_start_ns,6209
