@@ -9,8 +9,9 @@ description.
 Views
 -----
 
-``make signoff`` builds every view from the checkout. They land under
-``build/`` and are not committed.
+``make signoff`` builds every view from the checkout, and ``make slice-views``
+and ``make top-views`` write them into build/layout/demod_slice/views and
+build/layout/demod/views. They are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ Views
      - final Verilog, slices as instances
    * - layout
      - LEF abstract, GDS
-     - GDS with the slices placed, DEF
+     - LEF abstract, GDS with the slices placed, DEF
    * - timing
      - Liberty at the slow, typical and fast corners, each written in a
        session of its own

@@ -164,11 +164,14 @@ $(TOP_DIR)/final.def: $(TOP_FINAL)/5_route.odb $(SLICE_DIR)/final.gds
 	cp $(TOP_FINAL)/6_final.def $@
 	cp $(TOP_FINAL)/6_final.gds $(TOP_DIR)/final.gds
 
-# parasitics and netlist of the top for flat timing and hand-off
+# the top's views for hand-off and flat timing: LEF abstract, netlist,
+# constraints, and a timing view and parasitics for each corner, each corner
+# in a session of its own
 $(TOP_DIR)/views/demod.v: $(TOP_DIR)/final.def flow/scripts/write_views.tcl
-	for corner in fast slow; do \
+	for corner in fast typ slow; do \
 	  $(call flow,demod,final) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(abspath $(@D)) VIEWS_MODEL=0 || exit 1; \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(abspath $(@D)) VIEWS_MODEL=1 \
+	    ADDITIONAL_TYP_LIBS=$(abspath $(SLICE_VIEWS))/demod_slice_typ.lib || exit 1; \
 	done
 
 # feed points of the slice's IR run, from the top's grid
