@@ -45,18 +45,18 @@ check:
 
 # full sign-off, slice then top
 # each level is built to its GDS first, and the project's own checks follow
-SLICE_FINAL ?= slice-final
-TOP_FINAL ?= top-final
+SIGNOFF_SLICE_BUILD ?= slice-final
+SIGNOFF_TOP_BUILD ?= top-final
 OWN_CHECKS ?= scan-shift reset-sim flat-timing floorplan-check
 
 signoff: signoff-slice signoff-top signoff-own
 
 signoff-slice:
-	$(MAKE) --no-print-directory $(SLICE_FINAL)
+	$(MAKE) --no-print-directory $(SIGNOFF_SLICE_BUILD)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod_slice.toml
 
 signoff-top: signoff-slice
-	$(MAKE) --no-print-directory $(TOP_FINAL)
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP_BUILD)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml
 
 # the own checks read both routed netlists and their extracted parasitics
