@@ -49,13 +49,20 @@ SIGNOFF_SLICE_BUILD ?= slice-final
 SIGNOFF_TOP_BUILD ?= top-final
 OWN_CHECKS ?= scan-shift reset-sim flat-timing floorplan-check
 
-signoff: signoff-slice signoff-top signoff-own
+# every step runs, whatever the one before gave, and the target fails if any
+# of them failed
+signoff:
+	@failed=0; \
+	for step in signoff-slice signoff-top signoff-own; do \
+	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
 
 signoff-slice:
 	$(MAKE) --no-print-directory $(SIGNOFF_SLICE_BUILD)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod_slice.toml
 
-signoff-top: signoff-slice
+signoff-top:
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_BUILD)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml
 
@@ -68,7 +75,7 @@ ROUTED_CHECKS := CHECK_SLICE_NETLIST=$(SLICE_VIEWS_DIR)/demod_slice.v CHECK_TOP_
 	FLAT_SLICE_SPEF_SLOW=$(SLICE_VIEWS_DIR)/demod_slice_slow.spef \
 	FLAT_SLICE_SPEF_FAST=$(SLICE_VIEWS_DIR)/demod_slice_fast.spef
 
-signoff-own: signoff-top
+signoff-own:
 	$(MAKE) --no-print-directory top-views
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ROUTED_CHECKS)
 

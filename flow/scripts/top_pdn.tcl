@@ -99,23 +99,30 @@ foreach { region_ly region_uy edge } [list $north_ly $north_uy north $south_ly $
     }
 
     # TopMetal2 wider than 30 um needs slits (rule Slt.c.TM2), so a spine is
-    # two strips with a gap between them, joined by its fingers and solid
-    # only under the tap
+    # two strips with a gap between them, joined by its fingers. It is solid
+    # from its tap to the nearest finger of its own, since a shorter gap
+    # there would be a notch under the 2 um of rule TM2.b.
     set strip [expr { ($spine_width - $spine_slit) / 2.0 }]
     if { $edge eq "north" } {
       set spine_ly $region_ly
       set spine_uy $die_uy
       set tap_ly [expr { $die_uy - $tap_depth }]
       set tap_uy $die_uy
+      set row [expr { min($rows - 1, int(floor(($tap_ly - $region_ly - $offset) / $finger_pitch))) }]
+      set solid_ly [expr { $region_ly + $row * $finger_pitch + $offset }]
+      set solid_uy $die_uy
     } else {
       set spine_ly 0.0
       set spine_uy $top
       set tap_ly 0.0
       set tap_uy $tap_depth
+      set row [expr { max(0, int(ceil(($tap_depth - $finger_width - $region_ly - $offset) / $finger_pitch))) }]
+      set solid_ly 0.0
+      set solid_uy [expr { $region_ly + $row * $finger_pitch + $offset + $finger_width }]
     }
     supply_box $net $x $spine_ly [expr { $x + $strip }] $spine_uy
     supply_box $net [expr { $x + $strip + $spine_slit }] $spine_ly [expr { $x + $spine_width }] $spine_uy
-    supply_box $net $x $tap_ly [expr { $x + $spine_width }] $tap_uy
+    supply_box $net $x $solid_ly [expr { $x + $spine_width }] $solid_uy
     supply_tap $net $x $tap_ly [expr { $x + $spine_width }] $tap_uy
   }
 }
