@@ -30,3 +30,4 @@ signoff_slice,2026-12-22,30fb29f+,demod_slice,signoff,0.687,0.00,0.095,,0,126259
 signoff_top_first,2026-12-22,5c15125+,demod,signoff,1.04,0.00,-0.006,,,8094661,11180,"First whole run of the routed top: structure (unused register bits), crossings (reset entry on every load), scan_in port buffers, removal -0.006 ns in capture at the fabric's reset_sync, and LVS waiting for the slice's own run"
 flat_routed,2026-12-22,30fb29f,demod,signoff,0.619,0.00,0.060,,,,,"Flat timing of both routed levels, both corners, every mode, paths between registers: insertion 3.260 ns and skew 0.508 ns from the top's clock input to the 17,020 slice flops. Before the fix its hold misses were all port paths"
 signoff_top_drc,2026-12-22,51d6a6b+,demod,signoff,1.043,0.00,0.003,,12,8094686,11180,"Whole run with --record: every check but drc passes. Twelve Slt.c.TM2 at the 40 um TopMetal2 spines of the six taps a net. Hold +0.003 ns in shift and capture at a scan input of the top's own chains. IR 0.135% with each slice at 25.35 mW. DRC took 3,001 s"
+make_signoff_ee5d49c,2026-12-22,ee5d49c,demod,signoff,,,,,3,,,"make signoff from a clean clone: slice SIGNOFF PASS; top failed only drc, three TM2.b notches of 1 um between the solid end of the south VSS spines and their first finger; the own checks did not run after the failure"
