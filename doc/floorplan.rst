@@ -69,8 +69,11 @@ plus the band tall. With a band of about 140 um this ties the slice height to
 twice its width less 120 um, and the area above then gives a slice width of
 1016.4 um, rounded up to 1016.64 um. The outline is therefore larger than the
 planning figure of 990 x 1870 um, because the first netlist had 29,005 cells
-against the planned 17,000. It is fixed again at RTL freeze by the same
-calculation.
+against the planned 17,000. On the frozen RTL the routed slice holds
+512,082 um2 of cells, the clock tree and repair buffers included, which is
+53.1% of that area (sign-off run of the slice, commit 30fb29f), so the
+outline stands as derived. The top's band holds its logic at 57.1% at
+placement.
 
 Strips and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -325,6 +328,176 @@ and split their nets again.
 | demod       | register file reset on    | 563   | 5      |                 |
 |             | ``hclk``                  |       |        |                 |
 +-------------+---------------------------+-------+--------+-----------------+
+
+Clock tree
+----------
+
+Slice
+~~~~~
+
+The tree of ``core_clk`` is built behind the placement with leaves of at
+most eight pins, the library's fanout limit, and clock gates on the
+equalizer datapath, the trellis decoder, the deinterleaver and the read data
+of each RAM. The RAM clock pins are taken off the net while the tree is built
+(flow/scripts/ram_clock_detach.tcl), since the tree builder would otherwise
+clock them with the flops.
+
+Each RAM is then hung back on the tree by a branch of its own
+(flow/scripts/ram_clock_schedule.tcl): a tap buffer beside a point of the
+tree that no clock gate follows and that drives fewer than eight pins, and a
+buffer beside the RAM's clock pins. The point is chosen by timing the twelve
+that come nearest, so that the RAM sees the clock ``RAM_CLOCK_LEAD`` (0.65 ns)
+ahead of the mean arrival at its read data registers. Small buffers in front
+of the RAM's own take up any rest. The read data registers stand behind their
+own clock gate high in the tree, so no point upstream of that gate serves.
+The branches are dont-touch from then on.
+
+The constraints are then read again with the tree marked as built, since the
+port budgets count from the mean clock arrival, and setup and hold are
+repaired at both corners with a hold margin of 0.1 ns, as hold into the RAMs
+needs (flow/scripts/cts_repair.tcl). The scan inputs get their port buffers
+at this point, since the chains were stitched after the ports were buffered.
+Every repair buffer or inverter whose loads all lie in one fence joins that
+fence before legalization (flow/scripts/fence_repairs.tcl). A net that
+reaches RAMs in more than one fence gets a buffer of its own in each
+exclusive fence (flow/scripts/ram_input_buffers.tcl).
+
+Top
+~~~
+
+The top's trunk is built by the tree builder, which balances the band's
+flops against the slices' insertion delay that their timing views give, so
+the slice clock pins see the clock about 2.1 ns before the band's flops.
+The fabric tree (``hclk``) is much shorter, and in scan capture and shift
+both trees hang on ``scan_clk`` behind their clock muxes, so a delay line of
+buffers is put behind the fabric clock mux until the mean arrivals behind
+the two muxes meet (flow/scripts/top_clock_balance.tcl). In capture the raw
+``core_rst_n`` then reaches the fabric's ``reset_sync`` ahead of its clock,
+and the removal check there is not seen by the flow, which repairs the
+functional mode, where that path is a crossing. A delay cell therefore
+stands in front of that ``reset_sync``. Every scan input of the top gets a
+buffer at its pin, since the chains of the slices start at slice pins.
+
+Results
+~~~~~~~
+
+Figures at the slow corner, on wires estimated from the placement, unless
+said otherwise. Insertion delay and skew into the slices come from flat
+timing of both routed levels with their extracted parasitics.
+
++------------------------------------------------+------------------------+
+| figure                                         | value                  |
++================================================+========================+
+| slice tree buffers, levels                     | 729, 11                |
++------------------------------------------------+------------------------+
+| slice flops, clock arrival                     | 1.95 to 2.11 ns        |
++------------------------------------------------+------------------------+
+| RAM clock lead on read data                    | 0.59 to 0.69 ns        |
++------------------------------------------------+------------------------+
+| slice hold buffers behind the tree             | 132                    |
++------------------------------------------------+------------------------+
+| top delay line on the fabric tree              | 18 buffers             |
++------------------------------------------------+------------------------+
+| insertion delay, top input to slice flops      | 3.26 ns, 1.24 ns fast  |
++------------------------------------------------+------------------------+
+| skew over the slice flops                      | 0.51 ns, 0.15 ns fast  |
++------------------------------------------------+------------------------+
+
+Routing
+-------
+
+Both levels route signals on Metal2 to TopMetal1. The global route plans
+Metal2 at 35% of its tracks, Metal3 at half and the upper layers at 85%
+(flow/scripts/route_layers.tcl), which keeps detailed routing out of the
+crowded lower layers. At these capacities the slice's global route
+overflows locally (about 1,480 tracks, the mouths of the RAM pin edges the
+tightest), and the detailed route still ends clean in about 70 s. Its
+repair is therefore left out, and the repair follows the detailed route.
+
+Two rounds after the detailed route extract the wires, scale their
+capacitance by 1.12 for the slow corner and 0.88 for the fast one, as
+sign-off does with the kit's nominal rules, repair slew with a fifth of each
+limit in hand, setup and hold (margins of 0.05 ns), and route the touched
+nets again (flow/scripts/routed_repair.tcl). The nets into the RAMs of the
+pin channels leave the channel's mouth and climb the column, and their
+routes come out two to three times longer than planned, so one round is not
+always enough.
+
+The slice's abstract carries no antenna areas for the top's first placement,
+so before the top's global route every slice input gets an antenna diode
+beside its pin and every band gate that a slice output drives gets one
+beside it (flow/scripts/slice_pin_antennas.tcl). The top's final variant is
+laid out anew from the floorplan with the routed slice's views, whose
+abstract has the antenna areas of its pins. Both levels are filled with
+filler cells alone, since the decap cells break rule M1.b, and the top's GDS
+takes the routed slices.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make slice-views`` writes the slice's LEF abstract, a timing view and a
+parasitics file for each of the slow, typical and fast corners, each corner
+in a session of its own from constraints without the driving cell of the
+inputs, with the final netlist and constraints, into
+build/layout/demod_slice/views. ``make top-views`` writes the top's netlist,
+constraints and parasitics at both corners into build/layout/demod/views.
+``make feed-points`` lists the joints of the top's combs with the slice
+straps that feed the slice's IR run.
+
+Routed results
+~~~~~~~~~~~~~~
+
+Extracted, the slow corner with 12% more capacitance than the rules and the
+fast corner with 12% less.
+
++-------------+-----------+-----------+-----------+-----------+--------+----------+
+| level       | setup     | hold      | setup     | hold      | router | antenna  |
+|             | slow (ns) | slow (ns) | fast (ns) | fast (ns) | faults | faults   |
++=============+===========+===========+===========+===========+========+==========+
+| demod_slice | +0.62     | +0.22     | +1.70     | +0.07     | 0      | 0        |
++-------------+-----------+-----------+-----------+-----------+--------+----------+
+| demod       | +0.95     | +0.29     | +2.05     | +0.07     | 0      | 0        |
++-------------+-----------+-----------+-----------+-----------+--------+----------+
+
+The top's figures time the slices by their views.
+
+IR drop
+~~~~~~~
+
+Static drop at the workload's power, at the typical corner, from the
+sign-off runs of both levels in make signoff of commit 99eccf2. The slice's run is fed only at the 38 joints of each net that the
+top's combs make with its straps in all four copies, and the top's run only
+at its six taps of each net, with each slice drawing the 25.35 mW of its own
+run.
+
++-------------+--------+--------------+--------------+--------+
+| level       | power  | VDD drop     | VSS rise     | share  |
++=============+========+==============+==============+========+
+| demod_slice | 25.35  | 0.098%       | 0.095%       | 0.8%   |
+|             | mW     | (1.18 mV)    |              |        |
++-------------+--------+--------------+--------------+--------+
+| demod       | 125.51 | 0.147%       | 0.148%       | 0.8%   |
+|             | mW     |              | (1.78 mV)    |        |
++-------------+--------+--------------+--------------+--------+
+
+The two drops add to at most 0.25% at a slice cell, against 1.6% at this
+power. The worst of the top is at the slice centres, where its analysis
+places each slice's load, and the worst of the slice is in the west column
+halfway between the two feed rows, where the equalizer stands. No hot spot
+comes near either share, so no strap was added and these maps stand before
+and after.
+
+.. figure:: images/ir_demod_slice_VDD.png
+   :width: 20%
+
+   Slice, VDD drop, blue for none to red for 0.098%, black where no cell
+   stands (scripts/ir_map.py from the slice's sign-off run).
+
+.. figure:: images/ir_demod_VDD.png
+   :width: 80%
+
+   Top, VDD drop of the band's cells and of the four slice loads, blue for
+   none to red for 0.147% (scripts/ir_map.py from the top's sign-off run).
 
 Floorplan check
 ---------------

@@ -530,6 +530,23 @@ and two pin channels) and the logic region at 53%. The die is four slices in
 a row with channels of at most 25 um, under a band of top logic at 58%, in
 the ratio 2:1.
 
+The RTL is frozen as of commit 0d99ede, and the outline below is fixed on it.
+The floorplan description derives it and gives the measured utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - slice die
+     - 1,016.64 x 1,912.68 um
+   * - channels between slices
+     - 20.16 um
+   * - band over the slices
+     - 132.3 um
+   * - die
+     - 4,147.20 x 2,062.62 um (8.554 mm2, 2.01:1)
+
 Floorplan
 ---------
 

@@ -34,3 +34,41 @@ after the top failed. The target now runs every step and fails if any
 failed.
 
 The run's logs were not kept beyond the lines above.
+
+Final run
+---------
+
+The run of commit 99eccf2 took 88 minutes and passed every step:
+
+.. code-block:: text
+
+   SIGNOFF PASS demod_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, faults
+   SCAN PASS   (slice, 4 chains; top, 20 chains and 20,298 flops)
+   RESET PASS
+   FLAT PASS func     slow insertion  3.225 ns (5.1 ns)
+   FLAT PASS func     slow skew       0.505 ns (0.7 ns)
+
++-------------------------------+-------------+---------+
+| figure                        | demod_slice | demod   |
++===============================+=============+=========+
+| setup, func, slow (ns)        | +0.687      | +0.945  |
++-------------------------------+-------------+---------+
+| hold, worst mode and corner   | +0.095      | +0.013  |
+| (ns)                          |             |         |
++-------------------------------+-------------+---------+
+| IR drop                       | 0.098%      | 0.148%  |
++-------------------------------+-------------+---------+
+| power (mW)                    | 25.35       | 125.51  |
++-------------------------------+-------------+---------+
+| DRC and router violations     | 0           | 0       |
++-------------------------------+-------------+---------+
+| mutants caught, all / control | 26 of 30 /  | 28 of   |
+|                               | 17 of 20    | 30 / 17 |
+|                               |             | of 20   |
++-------------------------------+-------------+---------+
+
+The top's worst hold, +0.013 ns at the fast corner in shift and capture,
+is a path from the fabric's ``status_ack`` into the core side's
+synchronizer, which only the scan clock times. The flow repairs hold in the
+functional mode alone, so this margin is whatever the trees leave.

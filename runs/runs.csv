@@ -31,3 +31,4 @@ signoff_top_first,2026-12-22,5c15125+,demod,signoff,1.04,0.00,-0.006,,,8094661,1
 flat_routed,2026-12-22,30fb29f,demod,signoff,0.619,0.00,0.060,,,,,"Flat timing of both routed levels, both corners, every mode, paths between registers: insertion 3.260 ns and skew 0.508 ns from the top's clock input to the 17,020 slice flops. Before the fix its hold misses were all port paths"
 signoff_top_drc,2026-12-22,51d6a6b+,demod,signoff,1.043,0.00,0.003,,12,8094686,11180,"Whole run with --record: every check but drc passes. Twelve Slt.c.TM2 at the 40 um TopMetal2 spines of the six taps a net. Hold +0.003 ns in shift and capture at a scan input of the top's own chains. IR 0.135% with each slice at 25.35 mW. DRC took 3,001 s"
 make_signoff_ee5d49c,2026-12-22,ee5d49c,demod,signoff,,,,,3,,,"make signoff from a clean clone: slice SIGNOFF PASS; top failed only drc, three TM2.b notches of 1 um between the solid end of the south VSS spines and their first finger; the own checks did not run after the failure"
+make_signoff_clean,2026-12-22,99eccf2,demod,signoff,0.945,0.00,0.013,,0,8094686,11180,"make signoff from a clean clone in 88 min: SIGNOFF PASS for demod_slice (setup +0.687, hold +0.095, IR 0.098%) and demod (setup +0.945, hold +0.013 in shift and capture at the fast corner, IR 0.148%); scan shift, reset simulation, flat timing (insertion 3.225 ns, skew 0.505 ns) and the floorplan check pass"

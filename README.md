@@ -2,30 +2,34 @@
 
 `demod` is an eight-channel ATSC 8-VSB equalizer and trellis decoder for the receive ASIC of a cable headend transcoder, built in IHP SG13G2 at 117.5 MHz (8.51 ns). Four hardened slices (`demod_slice`, instances `u_slice0` to `u_slice3`) each time-share one decision-feedback equalizer (24 feedforward and 48 feedback taps, sign-error LMS, six lanes) and one 4-state trellis decoder between two channels, followed by a 52-branch convolutional deinterleaver for each channel. The top holds the input distribution, the AHB-Lite register file, the byte merge onto one valid/ready link to the Reed-Solomon decoder and the memory BIST controller. There are 20 SRAMs, five in each slice.
 
-<img src="doc/images/demod.png" width="480" alt="placed top: four slices in a row under the band of top logic">
+<img src="doc/images/demod_routed.png" width="480" alt="routed top: four slices in a row under the band of top logic">
 
-The design is not signed off. It has been carried through placement at both levels; the clock trees, routing, GDS and the full sign-off run are still to come. Open items stand in `signoff/pending`.
+The RTL is frozen as of commit 0d99ede, and both levels are laid out to GDS on the outline fixed on it (specification, Utilization and outline). `make signoff` from a clean checkout of commit 99eccf2 gave SIGNOFF PASS for the slice and for the top, and the own checks passed (run `make_signoff_clean`). `signoff/pending` is empty.
 
 ## Targets
 
-Figures name the run that gave them; runs are listed in `runs/runs.csv`.
+Figures name the run that gave them; runs are listed in `runs/runs.csv`, and sign-off figures in `runs/signoff.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +1.04 ns slice, +1.39 ns top, at placement with ideal clocks | `place_final_slice`, `place_final_top` (7bb9e16 and the reset changes of 0acc594) |
-| hold, both corners | met | not yet: clocks are ideal before the tree | |
-| fabric clock, scan clock | 10.0 ns, 40.0 ns | timed in the mode SDCs, not yet after the tree | |
-| throughput, every channel | at least 10,762 ksymbol/s | 10,793 ksymbol/s with inputs at that rate and no overflow | bench `workload`, 0b9feda |
-| context switch | at most 100 cycles | 77 cycles | bench `workload`, 0b9feda |
-| core clock tree, top input to slice flops | skew 0.7 ns, insertion 5.1 ns | not yet built | |
-| static IR drop, each level | 0.8% at the workload's power | not yet analysed | |
-| cells, slice | 17,000 planned, 34,000 ceiling | 25,064 logic cells, LANES = 6 | `place_final_slice` |
-| cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,049 logic cells | `place_final_top` |
-| utilization, slice and band | 53%, 58% | 51.3%, 57.2% | `place_final_slice`, `place_final_top` |
-| outline | 2:1 | die 4,147.20 x 2,062.62 um (2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | `place_final_top` |
-| testbench | passes, with mutants and coverage | 12 of 12 runs pass in 28 s; mutants: 28 of 30 and 17 of 20 caught; 99.5% of lines and 97.6% of branches | sign-off `bench`, `mutants` and `coverage`, bf1bc02 and 0acc594 |
+| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +0.687 ns slice, +0.945 ns top, extracted; +0.619 ns flat across both levels | sign-off of each level, `flat_routed` |
+| hold, both corners, every mode | met | +0.095 ns slice, +0.013 ns top; +0.060 ns flat | sign-off of each level, `flat_routed` |
+| fabric clock, scan clock | 10.0 ns, 40.0 ns | met in every mode at both corners | sign-off of the top |
+| throughput, every channel | at least 10,762 ksymbol/s | 10,793 ksymbol/s with inputs at that rate and no overflow | bench `workload` |
+| context switch | at most 100 cycles | 77 cycles | bench `workload` |
+| core clock tree, top input to slice flops | skew 0.7 ns, insertion 5.1 ns | skew 0.505 ns, insertion 3.225 ns (slow corner) | flat timing in `make_signoff_clean` |
+| RAM clock lead on read data | 0.5 to 0.8 ns | 0.59 to 0.69 ns | `cts_slice_ram_clocks` |
+| static IR drop, each level | 0.8% at the workload's power | 0.098% slice (fed at the top's joints only), 0.148% top | sign-off `ir` of each level |
+| cells, slice | 17,000 planned, 34,000 ceiling | 24,243 logic cells, LANES = 6 | sign-off of the slice |
+| cells, top's own logic | 13,000 planned, 26,000 ceiling | 11,180 logic cells | sign-off of the top |
+| utilization, slice and band | 53%, 58% | 53.1% routed slice, 57.1% placed band | sign-off of the slice, `make floorplan-check` |
+| outline | 2:1 | die 4,147.20 x 2,062.62 um (8.554 mm2, 2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | `make floorplan-check` |
+| testbench | passes, with mutants and coverage | 12 of 12 runs pass; mutants 26 of 30 and 17 of 20 caught in the slice, 28 of 30 and 17 of 20 in the top; 99.5% of lines and 97.6% to 97.9% of branches | sign-off `bench`, `mutants`, `coverage` |
+| scan shift, reset simulation | every chain shifts; no control output unknown after reset | 20 chains, 20,298 flops; reset passes | `make scan-shift`, `make reset-sim` on the routed netlists |
 
-Cell counts leave out buffers, ties and the RAMs. The slice is 47% over its planned size, because the tap file, lanes and context chain of the equalizer alone take about 15,000 cells. It is neither padded nor cut, and the outline is derived from the real size in the floorplan description.
+Sign-off figures come from the whole runs of `make signoff` on commit 99eccf2, both with SIGNOFF PASS. Cell counts leave out buffers, ties and the RAMs. The slice is 43% over its planned size, because the tap file, lanes and context chain of the equalizer alone take about 15,000 cells. It is neither padded nor cut, and the outline is derived from the real size in the floorplan description.
+
+<img src="doc/images/demod_slice_routed.png" width="240" alt="routed slice: RAM strips to the east, logic between them and in the west column">
 
 ## Building
 
@@ -40,7 +44,9 @@ The checkout builds with the installed tools alone. `tools/README.rst` names the
 | `make floorplan-check` | both levels placed and held to the floorplan and scan rules |
 | `make early` | sign-off's constraint checks on the placed slice and the synthesized top |
 | `make scan-shift`, `make reset-sim`, `make flat-timing` | the project's own checks |
-| `make signoff` | every level to GDS, then sign-off and the own checks |
+| `make signoff` | every level to GDS, then sign-off and the own checks on the routed netlists |
+| `make slice-views`, `make top-views` | hand-off views: LEF abstract, Liberty for each corner, netlist, SDC and SPEF |
+| `make layout-images-routed` | pictures of both routed levels |
 | `make ci` | the integration set, as `.ci/run` calls it |
 
 The test command is `make ci`. It prints a closing line `N passed, N failed` and fails when any step fails.
