@@ -82,13 +82,13 @@ joint-voltages:
 	  $(POWER_PYTHON) scripts/joint_voltages.py $(SIGNOFF_DIR)/demod/ir/$$net.current.csv \
 	    $(SIGNOFF_DIR)/demod/ir/$$net.voltage.csv $(LAYOUT_DIR)/demod/final.def --net $$net \
 	    $$(test $$net = VSS && echo --ground) --tech-lef $(POWER_TECH_LEF) $(POWER_LEFS) \
-	    --joints signoff/demod_slice.toml --scale $(POWER_SCALE) --report $(POWER_OUT)/joints_$$net.tsv \
+	    --joints signoff/demod_slice.common.toml --scale $(POWER_SCALE) --report $(POWER_OUT)/joints_$$net.tsv \
 	    | tee $(POWER_OUT)/joints_$$net.log || exit 1; \
 	done
 
 # the top's joint drops added to the slice's own map
 ir_combined = $(POWER_PYTHON) scripts/ir_map.py $(SIGNOFF_DIR)/demod_slice/ir/$(1).voltage.csv $(2) \
-	--def $(LAYOUT_DIR)/demod_slice/final.def $(POWER_LEFS) --sources signoff/demod_slice.toml \
+	--def $(LAYOUT_DIR)/demod_slice/final.def $(POWER_LEFS) --sources signoff/demod_slice.common.toml \
 	--net $(1) $(if $(filter VSS,$(1)),--ground) --scale $(POWER_SCALE) --bin $(IR_BIN) \
 	--joint-drops $(POWER_OUT)/joints_$(1).tsv
 
@@ -100,7 +100,7 @@ ir-combined: joint-voltages
 # IR maps of both levels from each level's sign-off run
 IR_IMAGES ?= doc/images
 ir_level = $(POWER_PYTHON) scripts/ir_map.py $(SIGNOFF_DIR)/$(1)/ir/$(2).voltage.csv $(IR_IMAGES)/hot_ir_$(1)_$(2).png \
-	--def $(LAYOUT_DIR)/$(1)/final.def $(POWER_LEFS) --sources signoff/$(1).toml \
+	--def $(LAYOUT_DIR)/$(1)/final.def $(POWER_LEFS) --sources signoff/$(1).common.toml \
 	--net $(2) $(if $(filter VSS,$(2)),--ground) --scale $(POWER_SCALE) --bin $(IR_BIN) \
 	$(if $(filter demod,$(1)),--block-def $(LAYOUT_DIR)/demod_slice/final.def)
 
