@@ -7,6 +7,8 @@ include mk/synth.mk
 -include mk/checks.mk
 -include mk/power.mk
 -include mk/handoff.mk
+-include mk/eco.mk
+-include mk/eco_function.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -45,7 +47,7 @@ early-top: $(SYNTH_OUT)/demod/synth.v
 check:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml --only lock,design,bench --out build/signoff/demod.function
 
-# full sign-off, slice then top
+# full sign-off, slice then top, release 1.0 and then the ECO of 1.1
 # each level is built to its GDS first, and the project's own checks follow
 SIGNOFF_SLICE_BUILD ?= slice-final
 SIGNOFF_TOP_BUILD ?= top-final
@@ -55,7 +57,7 @@ OWN_CHECKS ?= scan-shift reset-sim flat-timing floorplan-check antenna-strict cu
 # of them failed. With SIGNOFF_FLAGS=--release it is the release run.
 signoff:
 	@failed=0; \
-	for step in signoff-slice signoff-top signoff-own; do \
+	for step in signoff-slice signoff-top signoff-own signoff-eco-slice signoff-eco-top signoff-eco-own; do \
 	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0

@@ -1,0 +1,160 @@
+# release 1.1: the rounded tap update, as a functional ECO on the layouts of 1.0
+# The patches in eco/ are applied to a copy of the sources, so that the
+# frozen sources still build the 1.0 databases.
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(TOP_FILES) $(wildcard model/*.sv tb/*.sv tb/*.f tb/unit/*) \
+    design.json designs/demod_slice.json scripts/eco_designs.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) <$$patch || exit 1; \
+	done
+	python3 scripts/eco_designs.py $(ECO_SRC) $(ECO_DIR)
+	touch $@
+
+eco-sources: $(ECO_SRC)/patched
+
+ECO_TOP_FILES = $(call design_files,$(ECO_DIR)/design.json)
+ECO_SLICE_FILES = $(call design_files,$(ECO_DIR)/designs/demod_slice.json)
+
+# synthesis of the patched slice, by the rules of 1.0 with the copy's sources
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_MAKE = $(MAKE) --no-print-directory SYNTH_OUT=$(ECO_SYNTH) SLICE_FILES="$(ECO_SLICE_FILES)"
+
+.PHONY: eco-synth eco-equiv
+
+eco-synth: $(ECO_SYNTH)/demod_slice/synth.v
+
+eco-equiv: eco-synth
+	$(ECO_MAKE) equiv-slice
+
+# the patch: both netlists simulated side by side (scripts/eco_patch.py)
+ECO_PATCH := $(ECO_DIR)/patch
+SLICE_ECO_RESULTS := $(call flow_results,demod_slice,eco)
+SLICE_ECO_DIR := $(ECO_DIR)/layout/demod_slice
+ECO_LIBERTY := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+.PHONY: eco-patch eco-slice eco-slice-views
+
+$(ECO_PATCH)/routed.dump: $(SLICE_DIR)/final.def flow/scripts/eco_dump.tcl
+	@mkdir -p $(@D)
+	$(call flow,demod_slice,eco) run RUN_SCRIPT=$(abspath flow/scripts/eco_dump.tcl) RUN_LOG_NAME_STEM=eco_dump_routed \
+	  ECO_DUMP_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_DUMP_FILE=$(abspath $@)
+
+$(ECO_PATCH)/patched.dump: $(ECO_SYNTH)/demod_slice/synth.v flow/scripts/eco_dump.tcl
+	@mkdir -p $(@D)
+	$(call flow,demod_slice,eco) run RUN_SCRIPT=$(abspath flow/scripts/eco_dump.tcl) RUN_LOG_NAME_STEM=eco_dump_patched \
+	  ECO_DUMP_SOURCE=$(abspath $<) ECO_DUMP_FILE=$(abspath $@)
+
+# the rule of mk/synth.mk makes this file in the inner make
+ifneq ($(SYNTH_OUT),$(ECO_SYNTH))
+$(ECO_SYNTH)/demod_slice/synth.v: $(ECO_SRC)/patched tools/synth.tcl $(wildcard constraints/*.sdc)
+	$(ECO_MAKE) $@
+endif
+
+$(ECO_PATCH)/edits.tcl: $(ECO_PATCH)/routed.dump $(ECO_PATCH)/patched.dump scripts/eco_patch.py
+	python3 scripts/eco_patch.py --old $(ECO_PATCH)/routed.dump --new $(ECO_PATCH)/patched.dump \
+	  --liberty $(ECO_LIBERTY) --inserted 'scan_out.*' --edits $@ --report $(ECO_PATCH)/patch.json
+
+eco-patch: $(ECO_PATCH)/edits.tcl
+
+# the ECO stage on the routed slice of 1.0, then the flow's own fill and
+# final stages in a variant of their own
+$(SLICE_ECO_RESULTS)/5_2_eco_patch.odb: $(ECO_PATCH)/edits.tcl flow/scripts/eco_apply.tcl
+	rm -rf $(foreach folder,results logs reports objects,$(SLICE_DIR)/$(folder)/ihp-sg13g2/demod_slice/eco/[0-9]*)
+	mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/1_2_yosys.sdc $(SLICE_RESULTS)/5_1_grt.sdc $(@D)/
+	$(call flow,demod_slice,eco) run RUN_SCRIPT=$(abspath flow/scripts/eco_apply.tcl) RUN_LOG_NAME_STEM=5_2_eco_patch \
+	  ECO_START_ODB=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_START_SDC=$(abspath $(SLICE_RESULTS)/6_final.sdc) \
+	  ECO_EDITS=$(abspath $(ECO_PATCH)/edits.tcl)
+	test -f $@
+
+$(SLICE_ECO_RESULTS)/5_2_route.odb: $(SLICE_ECO_RESULTS)/5_2_eco_patch.odb flow/scripts/eco_repair.tcl $(ROUTE_SCRIPTS)
+	$(call flow,demod_slice,eco) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco_repair
+	test -f $@
+
+$(SLICE_ECO_DIR)/final.def: $(SLICE_ECO_RESULTS)/5_2_route.odb
+	$(call flow,demod_slice,eco) do-5_3_fillcell do-5_route do-5_route.sdc $(FINAL_STEPS)
+	mkdir -p $(@D)
+	cp $(SLICE_ECO_RESULTS)/6_final.def $@
+	cp $(SLICE_ECO_RESULTS)/6_final.gds $(@D)/final.gds
+
+eco-slice: $(SLICE_ECO_DIR)/final.def
+
+$(SLICE_ECO_DIR)/views/demod_slice.lef: $(SLICE_ECO_DIR)/final.def flow/scripts/write_views.tcl
+	for corner in fast typ slow; do \
+	  $(call flow,demod_slice,eco) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(abspath $(@D)) VIEWS_MODEL=1 || exit 1; \
+	done
+
+eco-slice-views: $(SLICE_ECO_DIR)/views/demod_slice.lef
+
+# the top keeps its netlist, floorplan, grid and routing; its GDS merges the
+# slice of the ECO, and its views read the slice's new views
+TOP_ECO_RESULTS := $(call flow_results,demod,eco)
+TOP_ECO_DIR := $(ECO_DIR)/layout/demod
+ECO_TOP_FLOW = $(call flow,demod,eco) SLICE_ABSTRACT=$(abspath $(SLICE_ECO_DIR)/views) \
+  SLICE_GDS=$(abspath $(SLICE_ECO_DIR)/final.gds)
+
+.PHONY: eco-top eco-top-views eco
+
+$(TOP_ECO_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_ECO_DIR)/final.def $(SLICE_ECO_DIR)/views/demod_slice.lef
+	rm -rf $(foreach folder,results logs reports objects,$(TOP_DIR)/$(folder)/ihp-sg13g2/demod/eco)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_DIR)/logs/ihp-sg13g2/demod/eco $(@D)
+	cp $(addprefix $(TOP_FINAL)/,6_final.odb 6_final.def 6_final.sdc 6_final.v 6_final.spef) $(TOP_ECO_RESULTS)/
+	$(ECO_TOP_FLOW) do-gds
+	cp $(TOP_FINAL)/6_final.def $(@D)/final.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
+
+eco-top: $(TOP_ECO_DIR)/final.gds
+
+$(TOP_ECO_DIR)/views/demod.v: $(TOP_ECO_DIR)/final.gds flow/scripts/write_views.tcl
+	for corner in fast typ slow; do \
+	  $(ECO_TOP_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(abspath $(@D)) VIEWS_MODEL=1 \
+	    ADDITIONAL_TYP_LIBS=$(abspath $(SLICE_ECO_DIR))/views/demod_slice_typ.lib || exit 1; \
+	done
+
+eco-top-views: $(TOP_ECO_DIR)/views/demod.v
+
+eco: eco-slice-views eco-top-views
+
+# sign-off of 1.1 and the own checks on its routed netlists
+# The power scripts read each level's sign-off folder by the level's name.
+ECO_SIGNOFF := $(ECO_DIR)/signoff
+ECO_CHECKS := LAYOUT_DIR=$(ECO_DIR)/layout SIGNOFF_DIR=$(ECO_SIGNOFF) CHECKS_OUT=$(ECO_DIR)/checks \
+	POWER_OUT=$(ECO_DIR)/power SLICE_ABSTRACT=$(SLICE_ECO_DIR)/views \
+	CHECK_SLICE_NETLIST=$(SLICE_ECO_DIR)/views/demod_slice.v CHECK_TOP_NETLIST=$(TOP_ECO_DIR)/views/demod.v \
+	NETLIST=$(TOP_ECO_DIR)/views/demod.v \
+	FLAT_TOP_SPEF_SLOW=$(TOP_ECO_DIR)/views/demod_slow.spef FLAT_TOP_SPEF_FAST=$(TOP_ECO_DIR)/views/demod_fast.spef \
+	FLAT_SLICE_SPEF_SLOW=$(SLICE_ECO_DIR)/views/demod_slice_slow.spef \
+	FLAT_SLICE_SPEF_FAST=$(SLICE_ECO_DIR)/views/demod_slice_fast.spef
+ECO_PLACED := $(SLICE_ECO_DIR)/placed.def $(TOP_ECO_DIR)/placed.def
+
+.PHONY: signoff-eco-slice signoff-eco-top signoff-eco-own eco-own-inputs
+
+signoff-eco-slice:
+	$(MAKE) --no-print-directory eco-slice-views
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/demod_slice_eco.toml
+
+signoff-eco-top:
+	$(MAKE) --no-print-directory eco-top-views
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/demod_eco.toml
+
+# the floorplan check reads the slice after the ECO and the top's placement,
+# which the ECO keeps
+eco-own-inputs: eco-top-views $(TOP_DIR)/placed.def
+	mkdir -p $(ECO_SIGNOFF)
+	ln -sfn $(abspath build/signoff/demod_slice_eco) $(ECO_SIGNOFF)/demod_slice
+	ln -sfn $(abspath build/signoff/demod_eco) $(ECO_SIGNOFF)/demod
+	cp $(SLICE_ECO_DIR)/final.def $(SLICE_ECO_DIR)/placed.def
+	cp $(TOP_DIR)/placed.def $(TOP_ECO_DIR)/placed.def
+
+signoff-eco-own: eco-own-inputs
+	$(MAKE) --no-print-directory -k $(addprefix -o ,$(ECO_PLACED)) $(OWN_CHECKS) $(ECO_CHECKS)
