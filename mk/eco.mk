@@ -75,7 +75,13 @@ $(SLICE_ECO_RESULTS)/5_2_eco_patch.odb: $(ECO_PATCH)/edits.tcl flow/scripts/eco_
 	  ECO_EDITS=$(abspath $(ECO_PATCH)/edits.tcl)
 	test -f $@
 
-$(SLICE_ECO_RESULTS)/5_2_route.odb: $(SLICE_ECO_RESULTS)/5_2_eco_patch.odb flow/scripts/eco_repair.tcl $(ROUTE_SCRIPTS)
+# a proof of the patched netlist against the patched RTL before any repair
+$(ECO_PATCH)/proved: $(SLICE_ECO_RESULTS)/5_2_eco_patch.odb
+	$(ECO_MAKE) equiv-netlist EQUIV_LEVEL=demod_slice EQUIV_NETLIST=$(SLICE_ECO_RESULTS)/5_2_eco_patch.v \
+	  EQUIV_OUT=$(ECO_PATCH)/equiv
+	touch $@
+
+$(SLICE_ECO_RESULTS)/5_2_route.odb: $(ECO_PATCH)/proved flow/scripts/eco_repair.tcl $(ROUTE_SCRIPTS)
 	$(call flow,demod_slice,eco) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco_repair
 	test -f $@
 

@@ -60,9 +60,10 @@ equiv-top: $(SYNTH_OUT)/demod/synth.v
 # a netlist of the layout flow, with its scan chains, against the rtl
 EQUIV_LEVEL ?= demod_slice
 EQUIV_NETLIST ?=
+EQUIV_OUT ?= build/ci/$(EQUIV_LEVEL).equiv
 equiv-netlist: $(SYNTH_OUT)/$(EQUIV_LEVEL)/synth.v
 	@test -n "$(EQUIV_NETLIST)" && test -f "$(EQUIV_NETLIST)" || { echo "no netlist at '$(EQUIV_NETLIST)'"; exit 1; }
 	sh tools/equiv.sh $(EQUIV_LEVEL) $(EQUIV_NETLIST) $(SYNTH_OUT)/$(EQUIV_LEVEL)/stages \
-	  build/ci/$(EQUIV_LEVEL).equiv \
+	  $(EQUIV_OUT) \
 	  "$(if $(filter demod,$(EQUIV_LEVEL)),$(TOP_CLOCKS),$(SLICE_CLOCKS))" -scan -reset core_rst_n \
 	  $(if $(filter demod,$(EQUIV_LEVEL)),-reset hresetn -blackbox demod_slice $(TOP_FILES),$(SLICE_FILES))

@@ -19,7 +19,10 @@ from collections import defaultdict, deque
 
 import numpy
 
-WORDS = 64
+# 65,536 patterns: with 4,096 (--words 64) a net of lane 1's rounding
+# matched a routed net that differs from it in rare cases, which only the
+# proof showed
+WORDS = 1024
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 
 
@@ -140,6 +143,25 @@ class Netlist:
             return "port:" + pin
         return "out:" + name + "/" + pin
 
+    def support(self, net, bits, memo):
+        """Registers, macro outputs and inputs that a net depends on, as a bit
+        set over the leaves that both netlists share."""
+        if net in memo:
+            return memo[net]
+        memo[net] = 0
+        name, _ = self.driver.get(net, ("", ""))
+        if not name or self.kind(name) != "logic":
+            key = self.leaf_key(net)
+            memo[net] = 1 << bits.setdefault(key, len(bits)) if key != "undriven" else 0
+            return memo[net]
+        inst = self.instances[name]
+        result = 0
+        for pin, input_net in inst["pins"].items():
+            if pin in self.cells[inst["master"]]["inputs"]:
+                result |= self.support(input_net, bits, memo)
+        memo[net] = result
+        return result
+
     def simulate(self):
         values = {}
         order = deque()
@@ -200,6 +222,7 @@ def buffer_depth(netlist, net):
 
 
 def main():
+    global WORDS
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
@@ -207,7 +230,9 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--inserted", nargs="*", default=[], help="ports that the layout adds, such as scan outputs")
+    parser.add_argument("--words", type=int, default=1024, help="64-bit words of random patterns")
     args = parser.parse_args()
+    WORDS = args.words
     sys.setrecursionlimit(100000)
 
     cells = read_liberty(args.liberty)
@@ -278,21 +303,35 @@ def main():
     patch_gates = []
     patch_nets = {}
 
+    # A routed net stands for a new one only if it reads no leaf that the new
+    # one does not read: equal values on random patterns alone once took a
+    # net of the trellis decoder for an overflow select of the tap adders.
+    bits = {}
+    new_support = {}
+    old_support = {}
+
+    def equal_net(value, net):
+        for candidate in by_value.get(value, []):
+            if old.support(candidate, bits, old_support) & ~new.support(net, bits, new_support) == 0:
+                return candidate
+        return None
+
     def source(net):
         if net in mapped:
             return mapped[net]
         value = new.values[net].tobytes()
-        if value in by_value:
-            mapped[net] = by_value[value][0]
+        match = equal_net(value, net)
+        if match is not None:
+            mapped[net] = match
             return mapped[net]
         name, pin = new.driver[net]
         # the complement of a routed net costs one inverter
-        complement = (~new.values[net]).tobytes()
-        if complement in by_value and name and new.kind(name) == "logic":
+        complement = equal_net((~new.values[net]).tobytes(), net)
+        if complement is not None and name and new.kind(name) == "logic":
             patch_nets[net] = f"eco_net_{len(patch_nets)}"
             mapped[net] = patch_nets[net]
             patch_gates.append({"name": f"eco_{len(patch_gates)}", "master": "sg13g2_inv_1",
-                                "pins": {"A": by_value[complement][0], "Y": mapped[net]}, "value": value})
+                                "pins": {"A": complement, "Y": mapped[net]}, "value": value})
             return mapped[net]
         if not name or new.kind(name) != "logic":
             raise SystemExit(f"leaf {net} of the new netlist has no equal in the routed one")

@@ -121,3 +121,4 @@ if { ![design_is_routed] } {
   error "the ECO left nets unrouted"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_patch.odb
+write_verilog $::env(RESULTS_DIR)/5_2_eco_patch.v -remove_cells [find_physical_only_masters]

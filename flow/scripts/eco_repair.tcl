@@ -20,8 +20,11 @@ if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
   lappend ::all_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
-# the flow's repair on routed wires, whose legalization moves only the new
-# and repair cells
+# the flow's repair on routed wires, with the start cells held
+# Its legalization moves only the new and repair cells, and its setup repair
+# neither moves cells nor makes any smaller: at 1.0's own sizes the paths
+# through untouched logic keep their slack, where downsizing had taken a
+# lane term from +0.74 to +0.06 ns.
 rename detailed_placement placement_of_all_cells
 proc detailed_placement { args } {
   foreach inst $::start_cells {
@@ -32,7 +35,13 @@ proc detailed_placement { args } {
     $inst setPlacementStatus PLACED
   }
 }
+rename repair_timing repair_timing_of_flow
+proc repair_timing { args } {
+  repair_timing_of_flow {*}$args -skip_cell_moves -skip_size_down
+}
 source $::env(FLOW_SCRIPTS)/routed_repair.tcl
+rename repair_timing {}
+rename repair_timing_of_flow repair_timing
 rename detailed_placement {}
 rename placement_of_all_cells detailed_placement
 
