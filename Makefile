@@ -6,8 +6,8 @@ include mk/synth.mk
 -include mk/layout.mk
 -include mk/checks.mk
 -include mk/power.mk
--include mk/handoff.mk
 -include mk/eco.mk
+-include mk/handoff.mk
 -include mk/eco_function.mk
 
 SIGNOFF_JOBS ?= 4
@@ -17,7 +17,7 @@ SLICE_PLACED_DEF ?= build/layout/demod_slice/placed.def
 SLICE_PLACED_NETLIST ?= build/layout/demod_slice/placed.v
 
 .PHONY: all rtl-lint early early-slice early-top check signoff signoff-slice signoff-top signoff-own ci \
-	ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan
+	ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan ci-eco-function ci-eco-equiv
 
 all: synth
 
@@ -84,7 +84,8 @@ signoff-own:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ROUTED_CHECKS)
 
 # continuous integration
-CI_STEPS := ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan unit
+CI_STEPS := ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan unit \
+	ci-eco-function ci-eco-equiv eco-unit
 
 ci:
 	@mkdir -p build/ci
@@ -110,6 +111,14 @@ CI_JOBS ?= 12
 
 ci-function:
 	$(SIGNOFF) run -j $(CI_JOBS) signoff/demod.toml --only lock,design,bench,mutants,coverage --out build/ci/demod.function
+
+# release 1.1 on its patched sources: the bench, mutants and coverage, and
+# the proof of its synthesis
+ci-eco-function: eco-sources
+	$(SIGNOFF) run -j $(CI_JOBS) signoff/demod_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/demod_eco.function
+
+ci-eco-equiv:
+	$(MAKE) --no-print-directory eco-equiv
 
 ci-place:
 	$(MAKE) --no-print-directory place
