@@ -4,24 +4,28 @@ BENCH_PERIOD_NS ?= 8.51
 TEST ?= workload
 SEED ?= 1
 
-BENCH_FILES := $(shell cat tb/demod_tb.f)
+# the bench's file list and design description; a copy of the sources
+# (mk/eco_function.mk) names its own
+BENCH_LIST ?= tb/demod_tb.f
+BENCH_DESIGN ?= design.json
+BENCH_FILES := $(shell cat $(BENCH_LIST))
 BENCH_CELLS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_RAMS := $(SRAM_MODEL_CORE) $(SRAM_MODEL)
 BENCH_BIN := $(BENCH_OUT)/verilator/Vdemod_tb
 
 # the runs that sign-off makes, from the design description
-bench_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+bench_runs = python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'
 
 .PHONY: bench bench-build bench-run bench-sim
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(TOP_FILES) $(BENCH_FILES) tb/demod_tb.f
+$(BENCH_BIN): $(TOP_FILES) $(BENCH_FILES) $(BENCH_LIST)
 	@mkdir -p $(BENCH_OUT)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -j $(BENCH_THREADS) +define+FUNCTIONAL --top-module demod_tb -Mdir $(BENCH_OUT)/verilator \
-	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RAMS) $(TOP_FILES) -f tb/demod_tb.f \
+	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RAMS) $(TOP_FILES) -f $(BENCH_LIST) \
 	  >$(BENCH_OUT)/verilator.log 2>&1 || { tail -20 $(BENCH_OUT)/verilator.log; exit 1; }
 
 # every run, one at a time, with its wall time
@@ -56,9 +60,13 @@ bench-sim:
 	  +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_OUT)/sim/$(TEST).log
 	@test "$$(grep -v '^- ' $(BENCH_OUT)/sim/$(TEST).log | tail -1)" = "BENCH PASS"
 
-# unit benches, each in tb/unit/NAME.f with the top NAME_tb
+# unit benches, each in tb/unit/NAME.f with the top NAME_tb. Each is built
+# and run in UNIT_ROOT, the folder that holds rtl/, model/ and tb/ (a copy of
+# the sources, for one), from its list in UNIT_DIR below that folder.
 UNIT_BENCHES ?= pn511 trellis_order dfe_core trellis model_loopback slice_control top_units
 UNIT_OUT ?= $(BENCH_OUT)/unit
+UNIT_ROOT ?= .
+UNIT_DIR ?= tb/unit
 
 .PHONY: unit
 
@@ -68,12 +76,12 @@ unit:
 	@failed=0; \
 	for name in $(UNIT_BENCHES); do \
 	  log=$(UNIT_OUT)/$$name.log; \
-	  if ! PDK_ROOT=$(PDK_ROOT) $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	    -j $(BENCH_THREADS) --top-module $${name}_tb -Mdir $(UNIT_OUT)/$$name \
-	    -f tb/unit/$$name.f >$(UNIT_OUT)/$$name.build.log 2>&1; then \
+	  if ! (cd $(UNIT_ROOT) && PDK_ROOT=$(PDK_ROOT) $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-SPECIFYIGN -j $(BENCH_THREADS) --top-module $${name}_tb -Mdir $(abspath $(UNIT_OUT))/$$name \
+	    -f $(UNIT_DIR)/$$name.f) >$(UNIT_OUT)/$$name.build.log 2>&1; then \
 	    printf '%-16s FAIL  build, see %s\n' $$name $(UNIT_OUT)/$$name.build.log; failed=$$((failed + 1)); continue; \
 	  fi; \
-	  $(UNIT_OUT)/$$name/V$${name}_tb >$$log 2>&1; status=$$?; \
+	  (cd $(UNIT_ROOT) && $(abspath $(UNIT_OUT))/$$name/V$${name}_tb) >$$log 2>&1; status=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ $$status -eq 0 ] && [ "$${last#PASS }" != "$$last" ] && ! grep -q '^FAIL\|%Error\|%Fatal' $$log; then \
 	    printf '%-16s PASS\n' $$name; \
