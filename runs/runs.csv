@@ -52,3 +52,5 @@ release_29990f2,2026-12-23,29990f2,demod,signoff,0.998,0.00,0.103,,0,326028,1200
 mutants_switch_check,2026-12-23,a0c44ce,demod_slice,signoff,,,,,,,,"signoff run -j 4 signoff/demod_slice.toml --only lock,design,bench,mutants with the workload's check of the switch length: 27 of 30 and 19 of 20 caught; the top's configuration still 28 of 30 and 18 of 20"
 release_1_0,2026-12-23,d282891,demod_slice,signoff,0.805,0.00,0.074,1786,0,517064,25291,"Release 1.0. make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF PASS, record 18 of 18, mutants 27 of 30 and 19 of 20; final DEF identical to release_29990f2"
 release_1_0,2026-12-23,d282891,demod,signoff,0.998,0.00,0.103,,0,326028,12001,"Same run: SIGNOFF PASS, record 19 of 19, levels PASS; every own check passes; 2,437 s for the whole make signoff; hot spots, maps, pictures and hand-off unchanged"
+tap_rounding_function,2026-12-23,f57697f+,demod,signoff,,,,,,,,"Release 1.1, signoff run -j 8 signoff/demod_eco.toml --only lock,design,bench,mutants,coverage on the patched copy: bench 12 of 12, mutants 27 of 30 and 18 of 20, lines 99.49%, branches 97.70%; a mutant of the feedback round bit at shifts 9 to 14 in slice 3 survived"
+tap_rounding_function,2026-12-23,9b13482+,demod,signoff,,,,,,,,"Same groups at -j 4 after the mbist run's channel 6 went on through echoes at MU_FB 9: mutants 28 of 30 and 18 of 20 as in 1.0, that mutant caught by mbist; coverage unchanged; channel_ksps 10,793, switch_cycles 77"
