@@ -18,7 +18,9 @@ enough for the reference model (model/) to be bit-exact, and derives the main
 sizes.
 
 Release 1.0 of the block is commit d282891. Both levels passed sign-off's
-release run on a clean checkout of it (runs/, run release_1_0).
+release run on a clean checkout of it (runs/, run release_1_0). Release 1.1
+changes one rule, the rounding of the tap update (Tap update); everything
+else below holds for both releases.
 
 All arithmetic below is two's complement. ``a >>> s`` is an arithmetic shift
 right (rounding toward minus infinity). ``sat16`` clamps to [-32768, 32767].
@@ -148,6 +150,32 @@ register file. The value 15 freezes the taps of that kind (no update at all).
 The slice takes both at the start of each segment run, so they are constant
 within a segment, and the update that precedes ``y[n]`` uses the shifts of
 the run that computes ``y[n]``. 0 is the largest step.
+
+These are the formulas of release 1.0, whose terms round toward minus
+infinity. Release 1.1 rounds both terms to nearest, with ties away from
+zero::
+
+    f[k] = sat16(f[k] - s * rnd(x[n-2-k], mu_ff))
+    b[j] = sat16(b[j] - s * rnd(64 * r[n-2-j], mu_fb))
+
+    rnd(v, m) = sign(v) * ((|v| + (2**m >>> 1)) >>> m)
+
+so that ``rnd(-v, m) = -rnd(v, m)`` for every v whose negative is in range,
+and ``rnd(v, m)`` lies within 1/2 of ``v / 2**m``. Shift 0 gives the operand
+in both releases, and 15 still freezes the taps. The 1.0 term lies below
+``v / 2**m`` by ``(1 - 2**-m) / 2`` on average over the bits shifted out, and
+that bias moves the taps that the error holds only weakly, such as a
+feedforward tap after the main tap and the feedback tap on the same symbol,
+which drift apart (runs/tap_rounding_model.rst, Results).
+
+In the lanes, each of the three tap adders (one feedforward and two feedback
+taps a cycle) takes a round bit beside the shifted operand: 1 when the
+highest bit shifted out is 1 and either a lower bit shifted out is 1 or the
+operand is not negative, and 0 at shift 15. A step up adds the round bit and
+a step down subtracts it, as the adder's carry. The unit bench
+``tap_rounding`` of release 1.1 (eco/tests.patch) holds the steps of the tap
+file and the model's terms to this rule for every sample, reference and
+shift.
 
 Reset state
 ~~~~~~~~~~~
