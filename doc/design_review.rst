@@ -7,6 +7,9 @@ is given the reason why not. The last column names the test or run that
 covers it. Findings DR-1 to DR-13 come from the first round, and DR-14 to DR-19
 from a second reading of the plan. Findings DR-20 to DR-24 come from a reading
 of the signed-off design against the standard and the specification's limits.
+Findings DR-27 to DR-32 come from a reading of the rounded tap update of
+release 1.1, its RTL patch, the patch search and the first layouts of the ECO,
+by a reader who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +150,33 @@ of the signed-off design against the standard and the specification's limits.
      - A switch counter stuck at its start value of 2 passed the workload run, which only bounded the longest switch from above (a surviving mutant of the slice in ``ctx_ctrl``).
      - The workload run holds every slice's last switch to at least 72 cycles, two RAM cycles for each of the 36 context words. Three further survivors of the slice are explained in the testbench description.
      - Run ``mutants_switch_check`` (19 of 20 control mutants caught in the slice, against 18); the release run.
+   * - DR-27
+     - serious
+     - The patch search took a routed net for a new one because both were 0 on all 4,096 random patterns. The net (a NOR of ``soft_valid`` and the trellis decoder's busy term) stood for the overflow select of feedforward slot 1, so with every register 0 but ``ring[1][16..31]`` at 1000 and phase 0, as in every context save, the patched slice wrote 0 where the RTL keeps 1000. Taps f[1], f[7], f[13] and f[19] would be cleared while the decoder is idle. Sign-off's equivalence check failed on 15 registers of that slot.
+     - A routed net stands for a new one only if it reads no register, macro output or input that the new one does not read, and values are compared on 65,536 patterns. The patched netlist is proved against the patched RTL before any repair, and the stage stops when the proof fails.
+     - The proof step of ``make eco-slice``; sign-off ``equiv`` and gate simulation of ``demod_slice_eco``; run ``eco_1_1``.
+   * - DR-28
+     - serious
+     - The first RTL patch rounded with an increment of the shifted term ahead of the tap adder, which put 41 cells on the feedforward update path against 37. The update path had +0.817 ns at the slow corner in 1.0, and after three rounds of routed repair 18 ``ring[0]`` endpoints still missed setup by up to 0.19 ns.
+     - The rounding bit is worked out beside the shifter and enters the tap adder as its carry (``down ^ round``), so the increment leaves the path (36 cells feedforward, 40 feedback).
+     - Sign-off timing of ``demod_slice_eco``; unit bench ``tap_rounding``; run ``eco_1_1``.
+   * - DR-29
+     - minor
+     - The flow's routed repair, run as it stands on the patched slice, resized 270 start cells (238 of them smaller) and moved 31 start cells by up to 13.4 um, among them scan flops. A lane term path whose logic had not changed fell from +0.74 to +0.06 ns.
+     - The ECO's repair keeps the start cells fixed in legalization and adds ``-skip_cell_moves -skip_size_down`` to the flow's setup repair.
+     - Sign-off figure ``cells_moved`` and its goal; sign-off timing of ``demod_slice_eco``; run ``eco_1_1``.
+   * - DR-30
+     - minor
+     - The slice's frozen table kept pins, pin order and outline, but not the clock tree, which the ECO must leave as built since no register is added.
+     - ``clock_tree`` joins the slice's frozen table.
+     - Sign-off ``frozen`` of ``demod_slice_eco``.
+   * - DR-31
+     - note
+     - The top's frozen table compares the top's DEF of 1.0 with its own copy, so it cannot fail. What changes at the top is the merged GDS and the slice views that its timing reads.
+     - None in the table. DRC and LVS of ``demod_eco`` run on the merged GDS, and its timing reads the slice's new views.
+     - Sign-off ``drc``, ``lvs`` and timing of ``demod_eco``.
+   * - DR-32
+     - note
+     - With rounding, every feedforward term is 0 at shifts 11 to 14 and at shift 10 but for a sample of -512 (term -1), and every feedback term is 0 at shifts 10 to 14. In 1.0 these shifts gave -1 for every negative operand. Shift 15 remains the only freeze that the register map names.
+     - The specification gives the rounded terms at these shifts.
+     - Unit bench ``tap_rounding`` (every sample and every shift).

@@ -166,7 +166,10 @@ in both releases, and 15 still freezes the taps. The 1.0 term lies below
 ``v / 2**m`` by ``(1 - 2**-m) / 2`` on average over the bits shifted out, and
 that bias moves the taps that the error holds only weakly, such as a
 feedforward tap after the main tap and the feedback tap on the same symbol,
-which drift apart (runs/tap_rounding_model.rst, Results).
+which drift apart (run ``tap_rounding_model``). With rounding, shifts 11 to
+14 give a feedforward term of 0 for every sample, and shift 10 for every
+sample but -512 (term -1). Shifts 10 to 14 give a feedback term of 0 for
+every reference. In 1.0 these shifts gave -1 for every negative operand.
 
 In the lanes, each of the three tap adders (one feedforward and two feedback
 taps a cycle) takes a round bit beside the shifted operand: 1 when the

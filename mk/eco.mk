@@ -163,4 +163,38 @@ eco-own-inputs: eco-top-views $(TOP_DIR)/placed.def
 	cp $(TOP_DIR)/placed.def $(TOP_ECO_DIR)/placed.def
 
 signoff-eco-own: eco-own-inputs
-	$(MAKE) --no-print-directory -k $(addprefix -o ,$(ECO_PLACED)) $(OWN_CHECKS) $(ECO_CHECKS)
+	$(MAKE) --no-print-directory -k $(addprefix -o ,$(ECO_PLACED)) $(OWN_CHECKS) eco-top-kept $(ECO_CHECKS)
+
+# the top of 1.1 is that of 1.0 byte for byte, placement, pins and outline
+# with it; the fault moves the first fixed cell of a copy by 100 um
+top_kept = cmp -s $(TOP_DIR)/final.def $(1) \
+	&& echo "eco-top-kept: $(1) is the top's DEF of 1.0" \
+	|| { echo "eco-top-kept: $(1) differs from the top's DEF of 1.0"; false; }
+
+.PHONY: eco-top-kept eco-top-kept-fault
+
+eco-top-kept: $(TOP_ECO_DIR)/final.gds
+	@$(call top_kept,$(TOP_ECO_DIR)/final.def)
+
+eco-top-kept-fault: $(TOP_ECO_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/faults
+	@sed '0,/ FIXED ( /s/ FIXED ( \([0-9]*\)/ FIXED ( 1\1/' $(TOP_ECO_DIR)/final.def >$(ECO_DIR)/faults/moved.def
+	@if $(call top_kept,$(ECO_DIR)/faults/moved.def); then echo "eco-top-kept-fault: the moved cell passed"; exit 1; \
+	else echo "eco-top-kept-fault: failed as it should"; fi
+
+# pictures: the slice after the ECO, and the ECO's cells alone over the RAMs
+.PHONY: eco-images
+
+eco-images: $(SLICE_ECO_DIR)/final.def scripts/eco_cells_def.py
+	@mkdir -p $(ECO_DIR)/images -m 700 $(LAYOUT_DIR)/xdg
+	python3 scripts/eco_cells_def.py $< $(ECO_DIR)/images/eco_cells.def eco_
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR)/xdg) \
+	$(call flow,demod_slice,eco) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(abspath flow/scripts/write_images.tcl) \
+	  RUN_LOG_NAME_STEM=images_routed IMAGE_DEF=$(abspath $<) IMAGE_ROUTED=1 IMAGE_WIDTH=700 \
+	  IMAGE_HIDDEN_LAYERS= IMAGE_FILE=$(abspath doc/images)/demod_slice_eco_routed.png
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR)/xdg) \
+	$(call flow,demod_slice,eco) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(abspath flow/scripts/write_images.tcl) \
+	  RUN_LOG_NAME_STEM=images_cells IMAGE_DEF=$(abspath $(ECO_DIR)/images/eco_cells.def) IMAGE_ROUTED=0 \
+	  IMAGE_WIDTH=700 IMAGE_HIDDEN_LAYERS="Metal5 TopMetal1 TopMetal2" \
+	  IMAGE_FILE=$(abspath doc/images)/demod_slice_eco_cells.png \
+	  IMAGE_CONGESTION=$(abspath $(ECO_DIR)/images)/eco_cells_congestion.png
