@@ -85,6 +85,9 @@ $(SLICE_ECO_RESULTS)/5_2_route.odb: $(ECO_PATCH)/proved flow/scripts/eco_repair.
 	$(call flow,demod_slice,eco) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco_repair
 	test -f $@
 
+# the own checks of 1.1 run with the ECO's folder as LAYOUT_DIR, where these
+# files would also match the rules of 1.0
+ifneq ($(LAYOUT_DIR),$(ECO_DIR)/layout)
 $(SLICE_ECO_DIR)/final.def: $(SLICE_ECO_RESULTS)/5_2_route.odb
 	$(call flow,demod_slice,eco) do-5_3_fillcell do-5_route do-5_route.sdc $(FINAL_STEPS)
 	mkdir -p $(@D)
@@ -128,6 +131,7 @@ $(TOP_ECO_DIR)/views/demod.v: $(TOP_ECO_DIR)/final.gds flow/scripts/write_views.
 	done
 
 eco-top-views: $(TOP_ECO_DIR)/views/demod.v
+endif
 
 eco: eco-slice-views eco-top-views
 
@@ -162,23 +166,33 @@ eco-own-inputs: eco-top-views $(TOP_DIR)/placed.def
 	cp $(SLICE_ECO_DIR)/final.def $(SLICE_ECO_DIR)/placed.def
 	cp $(TOP_DIR)/placed.def $(TOP_ECO_DIR)/placed.def
 
+# The checks run in an inner make whose LAYOUT_DIR is the ECO's, so they
+# name no layout target there, and the top's DEFs of both releases are given
+# from outside.
+ECO_TOP_KEPT := TOP_KEPT_START=$(TOP_DIR)/final.def TOP_KEPT_FINAL=$(TOP_ECO_DIR)/final.def
+
 signoff-eco-own: eco-own-inputs
-	$(MAKE) --no-print-directory -k $(addprefix -o ,$(ECO_PLACED)) $(OWN_CHECKS) eco-top-kept $(ECO_CHECKS)
+	$(MAKE) --no-print-directory -k $(addprefix -o ,$(ECO_PLACED)) $(OWN_CHECKS) eco-top-kept $(ECO_CHECKS) \
+	  $(ECO_TOP_KEPT)
 
 # the top of 1.1 is that of 1.0 byte for byte, placement, pins and outline
 # with it; the fault moves the first fixed cell of a copy by 100 um
-top_kept = cmp -s $(TOP_DIR)/final.def $(1) \
-	&& echo "eco-top-kept: $(1) is the top's DEF of 1.0" \
-	|| { echo "eco-top-kept: $(1) differs from the top's DEF of 1.0"; false; }
+TOP_KEPT_START ?= $(TOP_DIR)/final.def
+TOP_KEPT_FINAL ?= $(TOP_ECO_DIR)/final.def
+top_kept = test -f $(TOP_KEPT_START) && cmp -s $(TOP_KEPT_START) $(1) \
+	&& echo "eco-top-kept: $(1) is the top's DEF of 1.0, $(TOP_KEPT_START)" \
+	|| { echo "eco-top-kept: $(1) differs from the top's DEF of 1.0, $(TOP_KEPT_START)"; false; }
 
 .PHONY: eco-top-kept eco-top-kept-fault
 
-eco-top-kept: $(TOP_ECO_DIR)/final.gds
-	@$(call top_kept,$(TOP_ECO_DIR)/final.def)
+eco-top-kept:
+	@test "$(abspath $(TOP_KEPT_START))" != "$(abspath $(TOP_KEPT_FINAL))" \
+	  || { echo "eco-top-kept: both DEFs are $(TOP_KEPT_FINAL)"; exit 1; }
+	@$(call top_kept,$(TOP_KEPT_FINAL))
 
-eco-top-kept-fault: $(TOP_ECO_DIR)/final.gds
+eco-top-kept-fault:
 	@mkdir -p $(ECO_DIR)/faults
-	@sed '0,/ FIXED ( /s/ FIXED ( \([0-9]*\)/ FIXED ( 1\1/' $(TOP_ECO_DIR)/final.def >$(ECO_DIR)/faults/moved.def
+	@sed '0,/ FIXED ( /s/ FIXED ( \([0-9]*\)/ FIXED ( 1\1/' $(TOP_KEPT_FINAL) >$(ECO_DIR)/faults/moved.def
 	@if $(call top_kept,$(ECO_DIR)/faults/moved.def); then echo "eco-top-kept-fault: the moved cell passed"; exit 1; \
 	else echo "eco-top-kept-fault: failed as it should"; fi
 

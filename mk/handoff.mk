@@ -41,7 +41,8 @@ HANDOFF_YOSYS ?= yosys
 # They are read from the checkout that holds the build, so that the stimulus
 # and the expected bytes are those of its netlists.
 HANDOFF_SOURCE ?= $(if $(handoff_own),$(if $(handoff_eco),$(ECO_SRC),.),$(abspath $(HANDOFF_BUILD)/..))
-handoff_bench = $(addprefix $(HANDOFF_SOURCE)/,$(shell cat $(HANDOFF_SOURCE)/tb/demod_tb.f))
+# the patched copy of 1.1 exists only once make has built it
+handoff_bench = $(addprefix $(HANDOFF_SOURCE)/,$(shell test ! -f $(HANDOFF_SOURCE)/tb/demod_tb.f || cat $(HANDOFF_SOURCE)/tb/demod_tb.f))
 
 comma := ,
 
