@@ -11,16 +11,21 @@ in the specification and the interface description.
 Hand-off folder
 ---------------
 
-``make handoff`` builds build/handoff from the routed levels of the project's
-build. It first makes whatever of ``slice-final``, ``slice-views``,
-``top-final`` and ``top-views`` is out of date, so it runs from a clean
-checkout. ``HANDOFF_BUILD`` names another build to read as it stands, and
+``make handoff`` builds build/handoff of release 1.1 from the layouts of the
+ECO (build/eco/layout), with the testbench and model of the patched sources
+(build/eco/src). It first makes whatever of ``eco-slice-views`` and
+``eco-top-views`` is out of date, and with it the layouts of 1.0 that the ECO
+starts from, so it runs from a clean checkout. ``HANDOFF_RELEASE=1.0`` builds
+build/handoff-1.0 from the layouts of 1.0 through ``slice-final``,
+``slice-views``, ``top-final`` and ``top-views``. ``HANDOFF_BUILD`` names
+another build to read as it stands, and
 that build is never rebuilt (``make handoff HANDOFF_BUILD=/path/to/build``).
 Nothing in the folder is committed. ``manifest.txt`` lists every file with
 its corner or mode, the target that made it and its source, followed by the
 activity window and the power figures of the run. On the build of run
 release_29990f2 the whole target took 8.6 minutes, 6.9 of them in the
-activity run (run handoff_release).
+activity run (run handoff_release). For 1.1 it took 12.6 minutes on a
+machine shared with sign-off runs (run handoff_1_1).
 
 .. list-table::
    :header-rows: 1
@@ -31,11 +36,12 @@ activity run (run handoff_release).
      - checked by
    * - ``demod.gds``
      - 
-     - ``top-final``, with the routed slice merged into each instance
+     - ``top-final``, with the routed slice merged into each instance, or for
+       1.1 ``eco-top``, which merges the slice of the ECO into the top of 1.0
      - DRC and LVS of the top's sign-off
    * - ``demod_slice.gds``
      - 
-     - ``slice-final``
+     - ``slice-final``, or ``eco-slice`` for 1.1
      - DRC and LVS of the slice's sign-off
    * - ``demod_slice.lef``
      - 
@@ -74,10 +80,16 @@ activity run (run handoff_release).
      - ``handoff-activity``
      - the power check below
 
-Both levels passed sign-off's release run (SIGNOFF PASS) with the project's
-own checks in run release_29990f2 on commit 29990f2. Sign-off reads the committed
-constraints of every mode, the final DEF and GDS of each level and the views
-of the routed slice. The project's own checks are described in Project
+For release 1.1 the views and GDS of the slice come from ``eco-slice-views``
+and ``eco-slice``, those of the top from ``eco-top-views`` and ``eco-top``.
+The top's LEF, netlist and SPEF are those of 1.0, and its Liberty views are
+written again with the slice's new views.
+
+Both levels of release 1.1 passed sign-off (SIGNOFF PASS) with the project's
+own checks in run eco_1_1, and both levels of release 1.0 passed sign-off's
+release run in run release_1_0. Sign-off reads the committed constraints
+of every mode, the final DEF and GDS of each level and the views of the
+routed slice. The project's own checks are described in Project
 checks.
 
 Each hand-off SDC is written by the layout tool in a session of its own. The
@@ -168,18 +180,23 @@ Sign-off's IR runs feed the six taps of each net as ideal sources.
      - VDD
      - VSS
      - run
-   * - both levels at 1.25 times the workload's power, worst slice cell
+   * - both levels at 1.25 times the workload's power, worst slice cell,
+       release 1.1
+     - 3.89 mV (0.32%)
+     - 3.29 mV (0.27%)
+     - hot_spots on the ECO's build (run eco_1_1)
+   * - margin to 24 mV, release 1.1
+     - 20.11 mV
+     - 20.71 mV
+     - the same
+   * - the same, release 1.0
      - 3.77 mV (0.31%)
      - 3.26 mV (0.27%)
      - hot_spots on the build of release_29990f2, as combined in the
        floorplan description
-   * - margin to 24 mV
-     - 20.23 mV
-     - 20.74 mV
-     - the same
 
-At the sign-off power of 125.89 mW (release_29990f2) the block draws
-105 mA from 1.2 V, and 131 mA at 1.25 times.
+At the sign-off power of 127.39 mW of release 1.1 the block draws
+106 mA from 1.2 V, and 133 mA at 1.25 times.
 
 Power-virus activity
 ~~~~~~~~~~~~~~~~~~~~
@@ -225,7 +242,15 @@ below 95% of the cell pins annotated.
      - demod_slice
      - demod
      - run
-   * - sign-off power, each level on its own workload run
+   * - sign-off power of 1.1, each level on its own workload run
+     - 25.83 mW
+     - 127.39 mW, each slice at its own run's power
+     - eco_1_1
+   * - both routed netlists of 1.1, one segment period (the folder's files)
+     - 25.66 mW
+     - 126.58 mW, slices 25.66 to 25.69 mW
+     - handoff_1_1
+   * - sign-off power of 1.0, each level on its own workload run
      - 25.46 mW
      - 125.89 mW, each slice at its own run's power
      - release_29990f2
@@ -242,7 +267,10 @@ below 95% of the cell pins annotated.
      - 98.3%
      - handoff_release
 
-Run handoff_release is ``make handoff`` in the clone of run
+Run handoff_1_1 is ``make handoff`` of release 1.1 on the build of run
+eco_1_1, at commit 035889c, in which the bench passed the whole workload on
+the routed netlists of 1.1 with 0 byte errors. Run handoff_release is
+``make handoff`` in the clone of run
 release_29990f2, with its own bench, and run handoff_full is the same target
 on the build of commit 99eccf2 with ``HANDOFF_ACTIVITY_SKIP=0`` and an empty
 ``HANDOFF_ACTIVITY_CYCLES``. In both the bench passed the whole workload on
@@ -289,12 +317,12 @@ ports.
      - run
    * - ``core_clk`` insertion, port to every slice flop, slow corner
      - 5.1 ns
-     - 2.998 ns
-     - release_29990f2, flat timing
+     - 2.999 ns (2.998 ns in 1.0)
+     - eco_1_1, flat timing
    * - ``core_clk`` skew over the slice flops
      - 0.7 ns
      - 0.320 ns
-     - release_29990f2, flat timing
+     - eco_1_1, flat timing
 
 Port budgets
 ~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-# release 1.1: the rounded tap update, as a functional ECO on the layouts of 1.0
+# release 1.1, a functional ECO on the layouts of 1.0
 # The patches in eco/ are applied to a copy of the sources, so that the
 # frozen sources still build the 1.0 databases.
 ECO_DIR ?= build/eco

@@ -1,5 +1,4 @@
-# release 1.1, function: the benches of the patched copy (mk/eco.mk), the
-# new bench against the 1.0 rule, and the adaptation figures of both rules
+# benches of release 1.1
 ECO_UNIT_OUT := $(ECO_DIR)/unit
 ECO_FROZEN_UNIT_OUT := $(ECO_DIR)/unit_frozen
 ECO_BENCH_OUT := $(ECO_DIR)/bench

@@ -54,3 +54,11 @@ release_1_0,2026-12-23,d282891,demod_slice,signoff,0.805,0.00,0.074,1786,0,51706
 release_1_0,2026-12-23,d282891,demod,signoff,0.998,0.00,0.103,,0,326028,12001,"Same run: SIGNOFF PASS, record 19 of 19, levels PASS; every own check passes; 2,437 s for the whole make signoff; hot spots, maps, pictures and hand-off unchanged"
 tap_rounding_function,2026-12-23,f57697f+,demod,signoff,,,,,,,,"Release 1.1, signoff run -j 8 signoff/demod_eco.toml --only lock,design,bench,mutants,coverage on the patched copy: bench 12 of 12, mutants 27 of 30 and 18 of 20, lines 99.49%, branches 97.70%; a mutant of the feedback round bit at shifts 9 to 14 in slice 3 survived"
 tap_rounding_function,2026-12-23,9b13482+,demod,signoff,,,,,,,,"Same groups at -j 4 after the mbist run's channel 6 went on through echoes at MU_FB 9: mutants 28 of 30 and 18 of 20 as in 1.0, that mutant caught by mbist; coverage unchanged; channel_ksps 10,793, switch_cycles 77"
+eco_place_mean,2026-12-23,9b13482+,demod_slice,route,,,,21731,4556,,25291,"ECO of 1.1, new cells at the mean place of their neighbours, legalized alone: 514 cells moved over 12 rows, detailed route left 4,556 violations after nine passes; stopped (record eco_1_1)"
+eco_cone_mean,2026-12-23,9b13482+,demod_slice,route,,,,34790,,,25291,"Same with the old cone taken out first: overflow 34,790; stopped at the first passes of detailed route"
+eco_round_shift,2026-12-23,9b13482+,demod_slice,route,-0.188,-2.3,0.07,2473,0,,26294,"First RTL patch (increment ahead of the adder), cells spread by the placer: routed clean, 18 ring[0] endpoints missed setup after three repair rounds (design review DR-28)"
+eco_false_match,2026-12-23,9b13482+,demod_slice,signoff,,,,2535,0,,25588,"Carry form, 4,096 patterns: sign-off failed equiv on 15 registers of tap slot 1 and gate simulation on every run (DR-27)"
+eco_repair_as_flow,2026-12-23,9b13482+,demod_slice,route,0.04,0.00,0.07,2535,0,,25588,"Flow's repair as it stands: 31 start cells moved, 238 made smaller, lane term path at +0.06 ns (DR-29)"
+eco_1_1,2026-12-23,b3d4b81,demod_slice,signoff,0.497,0.00,0.076,2488,0,527047,25588,"ECO of release 1.1 on the routed slice of 1.0: SIGNOFF PASS; 3,049 cells added by the patch and 987 by the repair, 2,972 removed, 28 resized, 24 moved; 8,443 nets rerouted; 25.83 mW"
+handoff_1_1,2026-12-23,035889c,demod,final,,,,,,,,"make handoff of release 1.1 on the build of eco_1_1: bench PASS on both routed netlists of 1.1 (0 byte errors), power of one segment period 25.66 mW slice and 126.58 mW top, 97.4% and 98.4% of pins annotated; 12.6 min on a shared machine"
+eco_1_1,2026-12-23,b3d4b81,demod,signoff,0.998,0.00,0.103,,0,326028,12001,"Top of release 1.1: its DEF of 1.0 byte for byte, GDS with the ECO's slice merged, timing on the slice's new views: SIGNOFF PASS, levels PASS, 127.39 mW with the four slices; DRC 3,000 s with the kit's extra rules"

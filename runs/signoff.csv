@@ -16,6 +16,23 @@ demod,setup_slack_ns,0.997852
 demod,synth_cells,12001
 demod,timed_endpoints,37201
 demod,wire_length_um,1.22359e+06
+demod_eco,bench_channel_ksps,10793
+demod_eco,bench_load_end_ns,526875
+demod_eco,bench_load_start_ns,6209
+demod_eco,bench_switch_cycles,77
+demod_eco,cell_area_um2,326028
+demod_eco,core_area_um2,8.43971e+06
+demod_eco,die_area_um2,8.5541e+06
+demod_eco,excepted_endpoints,1972
+demod_eco,exceptions,16
+demod_eco,hold_slack_ns,0.103009
+demod_eco,max_delays_ns,18.51
+demod_eco,period_ns,8.51
+demod_eco,power_mw,127.395
+demod_eco,setup_slack_ns,0.997852
+demod_eco,synth_cells,12001
+demod_eco,timed_endpoints,37201
+demod_eco,wire_length_um,1.22359e+06
 demod_slice,bench_channel_ksps,10793
 demod_slice,bench_load_end_ns,526875
 demod_slice,bench_load_start_ns,6209

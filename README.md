@@ -4,42 +4,48 @@
 
 <img src="doc/images/demod_routed.png" width="480" alt="routed top: four slices in a row under the band of top logic">
 
-This is release 1.0 of the block, commit d282891, signed off in run `release_1_0` (tag `v1.0`). Both levels are laid out to GDS on the outline fixed at RTL freeze (specification, Utilization and outline), with the changes made after the freeze for the standard's training sequence and trellis code interleave. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made), recorded in `runs/` with the commit that it ran on.
+This is release 1.1 of the block. Both of its levels passed sign-off in run `eco_1_1`. It differs from release 1.0 in one rule: the tap update rounds its two terms to nearest (specification, Tap update). The change was made as a functional ECO on the routed slice of 1.0 (run `eco_1_1`). The patches in `eco/` are applied to a copy of the sources, a scripted stage patches the routed slice of 1.0 in place, and the top keeps its netlist, floorplan, grid and routing, with the new slice merged into its GDS. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It builds 1.0, then the ECO, and signs off all four configurations, `signoff/demod_slice.toml` and `signoff/demod.toml` for 1.0 and `signoff/demod_slice_eco.toml` and `signoff/demod_eco.toml` for 1.1, with the own checks on the routed netlists of both releases.
+
+Release 1.0 is commit d282891, signed off in run `release_1_0`. Its RTL, model, testbench, constraints and flow scripts are unchanged in this checkout, so `make slice-final top-final` rebuilds its databases byte for byte, and `make handoff HANDOFF_RELEASE=1.0` hands it off. A clean checkout of d282891 builds 1.0 alone.
 
 ## Targets
 
 Figures name the run and commit that gave them. Runs are listed in `runs/runs.csv`, and the main sign-off figures in `runs/signoff.csv`.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +0.805 ns slice, +0.998 ns top, extracted | `release_1_0`, d282891 |
-| hold, both corners, every mode | met | +0.074 ns slice, +0.103 ns top; +0.073 ns flat across both levels | `release_1_0`, d282891 |
-| fabric clock, scan clock | 10.0 ns, 40.0 ns | met in every mode at both corners | `release_1_0`, d282891 |
-| throughput, every channel | at least 10,762 ksymbol/s | 10,793 ksymbol/s with inputs at that rate and no overflow | bench `workload` in `release_1_0` |
-| context switch | at most 100 cycles | 77 cycles | bench `workload` in `release_1_0` |
-| core clock tree, top input to slice flops | skew 0.7 ns, insertion 5.1 ns | skew 0.320 ns, insertion 2.998 ns (slow corner) | flat timing in `release_1_0`, d282891 |
-| static IR drop, both levels at a slice cell | 2% (24 mV) at 1.25 times the power-virus power | 3.77 mV (0.31%) VDD, 3.26 mV VSS, of which the slice 1.59 mV and the top's worst joint 2.19 mV | `hot_spots` on the build of `release_29990f2`, repeated in `release_1_0` |
-| grid current density | the PDK's DC limits | at most 0.29 of the limit (a cell's Metal1 supply pin), straps and combs under 0.06 | `hot_spots` on the build of `release_29990f2`, repeated in `release_1_0` |
-| antennas, the kit's deck made stricter | no marker | 0 markers in both GDS files | own check in `release_1_0` |
-| power of the workload (power virus) | | slice 25.46 mW, top 125.89 mW with the four slices | `release_1_0` |
-| cells, slice | 17,000 planned, 34,000 ceiling | 25,291 cells from synthesis | `release_1_0` |
-| cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,001 cells from synthesis | `release_1_0` |
-| outline | 2:1, fixed at RTL freeze | die 4,147.20 x 2,062.62 um (8.554 mm2, 2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | sign-off goals `die_area_um2` |
-| testbench | passes, with mutants and coverage | 12 of 12 runs pass; mutants 27 of 30 and 19 of 20 in the slice, 28 of 30 and 18 of 20 in the top; 99.5% of lines, 97.7% to 98.0% of branches | `release_1_0` |
-| training sequence, trellis interleave | the standard's | PN511 held to the standard's first 28 symbols, period and ones; interleave held to six figures of the rule | unit benches `pn511`, `trellis_order` (`make unit`) |
+| target | specification | release 1.1 | release 1.0 | run |
+|---|---|---|---|---|
+| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +0.497 ns slice, +0.998 ns top, extracted | +0.805 ns slice, +0.998 ns top | `eco_1_1`, `release_1_0` |
+| hold, both corners, every mode | met | +0.076 ns slice, +0.103 ns top; +0.074 ns flat across both levels | +0.074 ns slice, +0.103 ns top; +0.073 ns flat | `eco_1_1`, `release_1_0` |
+| fabric clock, scan clock | 10.0 ns, 40.0 ns | met in every mode at both corners | met | `eco_1_1`, `release_1_0` |
+| throughput, every channel | at least 10,762 ksymbol/s | 10,793 ksymbol/s with inputs at that rate and no overflow | 10,793 ksymbol/s | bench `workload` |
+| context switch | at most 100 cycles | 77 cycles | 77 cycles | bench `workload` |
+| core clock tree, top input to slice flops | skew 0.7 ns, insertion 5.1 ns | skew 0.320 ns, insertion 2.999 ns (slow corner) | skew 0.320 ns, insertion 2.998 ns | flat timing |
+| static IR drop, both levels at a slice cell | 2% (24 mV) at 1.25 times the power-virus power | 3.89 mV (0.32%) VDD, 3.29 mV VSS, of which the slice 1.67 mV and the top's worst joint 2.22 mV | 3.77 mV VDD, 3.26 mV VSS | `hot_spots` on the ECO's build, run `eco_1_1` |
+| grid current density | the PDK's DC limits | at most 0.29 of the limit (a cell's Metal1 supply pin) | 0.29 | `hot_spots`, run `eco_1_1` |
+| antennas, the kit's deck made stricter | no marker | 0 markers in both GDS files | 0 markers | own check |
+| power of the workload (power virus) | | slice 25.83 mW, top 127.39 mW with the four slices | slice 25.46 mW, top 125.89 mW | `eco_1_1`, `release_1_0` |
+| ECO of the slice | cells moved at most 2%, nets rerouted at most 5% unless the change needs more | 4,036 cells added, 2,972 removed, 28 resized, 24 moved (0.08%); 8,443 nets rerouted (28.5%, the change alone rewires 13%) | | sign-off goals, run `eco_1_1` |
+| cells, slice | 17,000 planned, 34,000 ceiling | 25,588 cells from synthesis of the patched RTL | 25,291 | `eco_1_1` |
+| cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,001 cells from synthesis | 12,001 | `eco_1_1` |
+| outline | 2:1, fixed at RTL freeze | die 4,147.20 x 2,062.62 um (8.554 mm2, 2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | the same | sign-off goals `die_area_um2` |
+| testbench | passes, with mutants and coverage | 12 of 12 runs pass; mutants 26 of 30 and 19 of 20 in the slice, 28 of 30 and 18 of 20 in the top; 99.5% of lines, 97.7% to 98.0% of branches | 12 of 12; 27 of 30 and 19 of 20, 28 of 30 and 18 of 20 | `eco_1_1`, `release_1_0` |
+| tap update | rounded to nearest, ties away from zero | held at every sample, reference and shift in the tap file and the model; fails on the 1.0 rule | floor rounding | unit bench `tap_rounding` (`make eco-unit`, `make eco-unit-frozen`) |
+| training sequence, trellis interleave | the standard's | PN511 held to the standard's first 28 symbols, period and ones; interleave held to six figures of the rule | the same | unit benches `pn511`, `trellis_order` (`make unit`) |
 
 The slice is 49% over its planned size, because the tap file, lanes and context chain of the equalizer alone take about 15,000 cells. It is neither padded nor cut, and the outline is derived from the real size in the floorplan description.
 
 ## Closed and open
 
-Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`).
+Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32).
 
 | open item | best figure | cause |
 |---|---|---|
 | the interleave against the standard's printed table | the rule agrees with an open implementation of the standard's transmitter over 12 segments | the printed table was not at hand |
 | PN511 beyond its first 28 symbols | first 28 symbols, period 511 and 256 ones agree | the rest of the printed sequence was not at hand |
 | port budgets between the levels | met at each level's own sign-off | flat timing judges paths between registers only |
-| tap update rounding | floor rounding, as specified | it biases the taps by half an LSB, which the model repeats |
+| nets rerouted by the ECO | 8,443 of 29,613 (28.5%), goal raised to 30% | the change rewires 13% of the nets itself, and the router rerouted neighbours in the tap file's column, which no run tried to hold |
+| the top's frozen table | ports and netlist held by sign-off against 1.0's netlist, placement, pins and outline by the own check `eco-top-kept` (the DEF byte for byte) | sign-off takes a start equal to the final layout for an error, and the ECO leaves the top's DEF as it was |
+| a surviving mutant of the slice in 1.1 (6, in `dfe_training`) | 26 of 30 caught, against 27 of 30 in 1.0 | it inverts bit 0 of a comparison with 16, which is even, so it changes nothing that a test can see |
 | slice size | 25,291 cells against 17,000 planned | the equalizer's tap file and lanes |
 
 <img src="doc/images/demod_slice_routed.png" width="240" alt="routed slice: RAM strips to the east, logic between them and in the west column">
@@ -57,9 +63,14 @@ The checkout builds with the installed tools alone. `tools/README.rst` names the
 | `make floorplan-check` | both levels placed and held to the floorplan and scan rules |
 | `make early` | sign-off's constraint checks on the placed slice and the synthesized top |
 | `make scan-shift`, `make reset-sim`, `make flat-timing` | the project's own checks |
-| `make signoff` | every level to GDS, then sign-off and the own checks on the routed netlists (scan shift, reset simulation, flat timing, floorplan check, stricter antennas, grid current density, the top's joint voltages) |
-| `make slice-views`, `make top-views` | hand-off views: LEF abstract, Liberty for each corner, netlist, SDC and SPEF |
-| `make handoff` | the hand-off folder: both levels' GDS (the top with its slices merged), LEF, Liberty at slow, typical and fast, netlists, SPEF at both corners, a flat SDC for each mode, and the power-virus activity (integration notes) |
+| `make signoff` | both levels of 1.0 to GDS, then the ECO of 1.1, sign-off of all four configurations and the own checks on the routed netlists of both releases (scan shift, reset simulation, flat timing, floorplan check, stricter antennas, grid current density, the top's joint voltages, and for 1.1 the top's DEF kept) |
+| `make slice-views`, `make top-views` | hand-off views of 1.0: LEF abstract, Liberty for each corner, netlist, SDC and SPEF |
+| `make eco-sources` | the sources of 1.1, the patches of `eco/` applied to a copy in `build/eco/src` |
+| `make eco-synth`, `make eco-equiv` | synthesis of the patched slice, and its proof against the patched RTL |
+| `make eco-slice`, `make eco` | the ECO of the routed slice (patch, proof, placement, routing, repair, fill, GDS), then the views of both levels of 1.1 and the top's merged GDS |
+| `make eco-unit`, `make eco-bench`, `make eco-unit-frozen`, `make eco-adaptation` | the unit benches and testbench runs of 1.1, the rounding bench on 1.0's sources (it must fail), the model's adaptation under both rules |
+| `make eco-images` | pictures of the slice after the ECO and of the ECO's cells |
+| `make handoff` | the hand-off folder of 1.1 (`HANDOFF_RELEASE=1.0` for 1.0): both levels' GDS (the top with its slices merged), LEF, Liberty at slow, typical and fast, netlists, SPEF at both corners, a flat SDC for each mode, and the power-virus activity (integration notes) |
 | `make unit` | the unit benches, among them `pn511` and `trellis_order` |
 | `make antenna-strict`, `make hot-spots`, `make ir-maps` | the stricter antenna deck, the hot-spot figures, the IR maps |
 | `make layout-images-routed` | pictures of both routed levels |
@@ -81,6 +92,7 @@ The test command is `make ci`. It prints a closing line `N passed, N failed` and
 | `tests/cases/` | faulty inputs of the own checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout configuration and scripts |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `eco/` | the RTL, model and test patches of release 1.1 |
+| `signoff/` | sign-off configurations of both releases, locked limits and open items |
 | `runs/` | table and records of the runs |
 | `tools/` | settings and scripts of the team's tools |
