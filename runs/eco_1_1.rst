@@ -37,10 +37,12 @@ The stage
    edges, all with free tracks, and detailed routing ended with 0 violations
    after six passes.
 #. The flow's repair on extracted wires (three rounds, every mode at both
-   corners) with the start cells held in place and no cell made smaller. The
-   first round found WNS -9.14 ns on the unbuffered new logic and added 825
-   buffers and 161 larger cells. The flow's own check then read +0.41 ns
-   setup and +0.07 ns hold.
+   corners) with the start cells fixed in legalization and no cell made
+   smaller or moved by the setup repair. The first round found WNS -9.14 ns
+   on the unbuffered new logic and added 825 buffers and 161 larger cells.
+   The flow's own check then read +0.41 ns setup and +0.07 ns hold. Still,
+   24 start cells moved: 15 that the repair made larger were moved to fit,
+   and 9 moved by 0.5 to 27.7 um for them.
 #. The flow's fill, final report and GDS, then the slice views, one corner a
    session.
 
