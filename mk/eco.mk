@@ -59,7 +59,7 @@ $(ECO_SYNTH)/demod_slice/synth.v: $(ECO_SRC)/patched tools/synth.tcl $(wildcard 
 endif
 
 $(ECO_PATCH)/edits.tcl: $(ECO_PATCH)/routed.dump $(ECO_PATCH)/patched.dump scripts/eco_patch.py
-	python3 scripts/eco_patch.py --old $(ECO_PATCH)/routed.dump --new $(ECO_PATCH)/patched.dump \
+	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(ECO_PATCH)/routed.dump --new $(ECO_PATCH)/patched.dump \
 	  --liberty $(ECO_LIBERTY) --inserted 'scan_out.*' --edits $@ --report $(ECO_PATCH)/patch.json
 
 eco-patch: $(ECO_PATCH)/edits.tcl

@@ -53,15 +53,15 @@ demod_slice_eco,bench_channel_ksps,10793
 demod_slice_eco,bench_load_end_ns,526875
 demod_slice_eco,bench_load_start_ns,6209
 demod_slice_eco,bench_switch_cycles,77
-demod_slice_eco,cell_area_um2,527047
+demod_slice_eco,cell_area_um2,527031
 demod_slice_eco,core_area_um2,1.91853e+06
 demod_slice_eco,die_area_um2,1.94451e+06
 demod_slice_eco,excepted_endpoints,0
 demod_slice_eco,exceptions,11
-demod_slice_eco,hold_slack_ns,0.076487
+demod_slice_eco,hold_slack_ns,0.074807
 demod_slice_eco,period_ns,8.51
-demod_slice_eco,power_mw,25.8323
-demod_slice_eco,setup_slack_ns,0.496939
+demod_slice_eco,power_mw,25.8455
+demod_slice_eco,setup_slack_ns,0.343624
 demod_slice_eco,synth_cells,25588
 demod_slice_eco,timed_endpoints,51540
-demod_slice_eco,wire_length_um,1.99583e+06
+demod_slice_eco,wire_length_um,1.99489e+06

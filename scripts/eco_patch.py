@@ -384,7 +384,7 @@ def main():
     # that gate's place; the others take the mean place of what they connect
     # to, relaxed over the new gates.
     removed_places = defaultdict(list)
-    for name in removed:
+    for name in sorted(removed):
         inst = old.instances[name]
         for pin, net in inst["pins"].items():
             if pin in cells[inst["master"]]["outputs"] and net in old.values:
