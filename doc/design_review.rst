@@ -164,7 +164,7 @@ by a reader who had no part in them.
      - minor
      - The flow's routed repair, run as it stands on the patched slice, resized 270 start cells (238 of them smaller) and moved 31 start cells by up to 13.4 um, among them scan flops. A lane term path whose logic had not changed fell from +0.74 to +0.06 ns.
      - The ECO's repair keeps the start cells fixed in legalization and adds ``-skip_cell_moves -skip_size_down`` to the flow's setup repair.
-     - Sign-off figures ``cells_moved`` (24: 15 made larger by the repair and moved to fit, and 9 moved by 0.5 to 27.7 um for them) and ``cells_resized`` (28) with the goal of at most 2% moved; sign-off timing of ``demod_slice_eco`` (+0.497 ns); run ``eco_1_1``.
+     - Sign-off figures ``cells_moved`` (27: 13 made larger by the repair and moved to fit, and 14 moved by 0.5 to 4.3 um for them) and ``cells_resized`` (26) with the goal of at most 2% moved; sign-off timing of ``demod_slice_eco`` (+0.344 ns); run ``eco_1_1``.
    * - DR-30
      - minor
      - The slice's frozen table kept pins, pin order and outline, but not the clock tree, which the ECO must leave as built since no register is added.

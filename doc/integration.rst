@@ -24,8 +24,8 @@ Nothing in the folder is committed. ``manifest.txt`` lists every file with
 its corner or mode, the target that made it and its source, followed by the
 activity window and the power figures of the run. On the build of run
 release_29990f2 the whole target took 8.6 minutes, 6.9 of them in the
-activity run (run handoff_release). For 1.1 it took 12.6 minutes on a
-machine shared with sign-off runs (run handoff_1_1).
+activity run (run handoff_release). For 1.1 it took 6.1 minutes in the
+clone of run release_1_1 (run handoff_1_1).
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +85,9 @@ and ``eco-slice``, those of the top from ``eco-top-views`` and ``eco-top``.
 The top's LEF, netlist and SPEF are those of 1.0, and its Liberty views are
 written again with the slice's new views.
 
-Both levels of release 1.1 passed sign-off (SIGNOFF PASS) with the project's
-own checks in run eco_1_1, and both levels of release 1.0 passed sign-off's
-release run in run release_1_0. Sign-off reads the committed constraints
+Both levels of both releases passed sign-off's release run (SIGNOFF PASS)
+with the project's own checks in run release_1_1 on commit 4755ce4, release
+1.1 through the configurations of the ECO. Sign-off reads the committed constraints
 of every mode, the final DEF and GDS of each level and the views of the
 routed slice. The project's own checks are described in Project
 checks.
@@ -182,11 +182,11 @@ Sign-off's IR runs feed the six taps of each net as ideal sources.
      - run
    * - both levels at 1.25 times the workload's power, worst slice cell,
        release 1.1
-     - 3.89 mV (0.32%)
+     - 3.90 mV (0.32%)
      - 3.29 mV (0.27%)
-     - hot_spots on the ECO's build (run eco_1_1)
+     - hot_spots on the build of release_1_1
    * - margin to 24 mV, release 1.1
-     - 20.11 mV
+     - 20.10 mV
      - 20.71 mV
      - the same
    * - the same, release 1.0
@@ -195,7 +195,7 @@ Sign-off's IR runs feed the six taps of each net as ideal sources.
      - hot_spots on the build of release_29990f2, as combined in the
        floorplan description
 
-At the sign-off power of 127.39 mW of release 1.1 the block draws
+At the sign-off power of 127.45 mW of release 1.1 the block draws
 106 mA from 1.2 V, and 133 mA at 1.25 times.
 
 Power-virus activity
@@ -243,12 +243,12 @@ below 95% of the cell pins annotated.
      - demod
      - run
    * - sign-off power of 1.1, each level on its own workload run
-     - 25.83 mW
-     - 127.39 mW, each slice at its own run's power
-     - eco_1_1
+     - 25.85 mW
+     - 127.45 mW, each slice at its own run's power
+     - release_1_1
    * - both routed netlists of 1.1, one segment period (the folder's files)
-     - 25.66 mW
-     - 126.58 mW, slices 25.66 to 25.69 mW
+     - 25.67 mW
+     - 126.65 mW, slices 25.67 to 25.71 mW
      - handoff_1_1
    * - sign-off power of 1.0, each level on its own workload run
      - 25.46 mW
@@ -267,9 +267,9 @@ below 95% of the cell pins annotated.
      - 98.3%
      - handoff_release
 
-Run handoff_1_1 is ``make handoff`` of release 1.1 on the build of run
-eco_1_1, at commit 035889c, in which the bench passed the whole workload on
-the routed netlists of 1.1 with 0 byte errors. Run handoff_release is
+Run handoff_1_1 is ``make handoff`` of release 1.1 in the clone of run
+release_1_1, in which the bench passed the whole workload on the routed
+netlists of 1.1 with 0 byte errors. Run handoff_release is
 ``make handoff`` in the clone of run
 release_29990f2, with its own bench, and run handoff_full is the same target
 on the build of commit 99eccf2 with ``HANDOFF_ACTIVITY_SKIP=0`` and an empty
@@ -318,11 +318,11 @@ ports.
    * - ``core_clk`` insertion, port to every slice flop, slow corner
      - 5.1 ns
      - 2.999 ns (2.998 ns in 1.0)
-     - eco_1_1, flat timing
+     - release_1_1, flat timing
    * - ``core_clk`` skew over the slice flops
      - 0.7 ns
      - 0.320 ns
-     - eco_1_1, flat timing
+     - release_1_1, flat timing
 
 Port budgets
 ~~~~~~~~~~~~

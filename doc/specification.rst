@@ -19,8 +19,9 @@ sizes.
 
 Release 1.0 of the block is commit d282891. Both levels passed sign-off's
 release run on a clean checkout of it (runs/, run release_1_0). Release 1.1
-changes one rule, the rounding of the tap update (Tap update); everything
-else below holds for both releases.
+is commit 4755ce4, which passed the release run at both levels of both
+releases (run release_1_1). It changes one rule, the rounding of the tap
+update (Tap update); everything else below holds for both releases.
 
 All arithmetic below is two's complement. ``a >>> s`` is an arithmetic shift
 right (rounding toward minus infinity). ``sat16`` clamps to [-32768, 32767].

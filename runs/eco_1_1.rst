@@ -7,10 +7,14 @@ release 1.0, whose databases ``make`` still rebuilds byte for byte (slice DEF
 MD5 e1f4a2309e9bcfd8cfe96bc329d29c57, top 3eebac1250a2b1b9c70bc0ef3f0895d7 on
 this build, as in run release_1_0). The top keeps its netlist, floorplan, grid
 and routing. Its GDS merges the new slice and its timing reads the new slice
-views. The figures below come from ``make eco`` and sign-off of
-``signoff/demod_slice_eco.toml`` and ``signoff/demod_eco.toml`` at commit
-b3d4b81 with the layout at eight threads. The 1.0 figures come from the same
-build.
+views. The first layouts of this run, at commit b3d4b81, placed the new
+cells from a start that followed the string hash order of the patch search,
+so they did not repeat (setup +0.497 ns on one of them). From commit 4755ce4
+the search's order is fixed and the ECO repeats exactly. The figures below
+are those of the repeatable layout, from ``make eco`` with the layout at
+eight threads and sign-off of ``signoff/demod_slice_eco.toml`` and
+``signoff/demod_eco.toml``, and the release run repeats them (run
+release_1_1). The 1.0 figures come from the same build.
 
 The stage
 ---------
@@ -32,17 +36,17 @@ The stage
    enable held at 0) before any repair.
 #. The new cells are spread by the placer over the free sites around them at
    the flow's density of 0.65 with every start cell fixed, and legalized
-   (largest move 16.7 um). The 3,896 nets that the patch names are routed
-   incrementally. Global route left 2,488 tracks of overflow on 1,029 gcell
+   (largest move 16.0 um). The 3,896 nets that the patch names are routed
+   incrementally. Global route left 2,473 tracks of overflow on 983 gcell
    edges, all with free tracks, and detailed routing ended with 0 violations
-   after six passes.
+   after seven passes.
 #. The flow's repair on extracted wires (three rounds, every mode at both
    corners) with the start cells fixed in legalization and no cell made
-   smaller or moved by the setup repair. The first round found WNS -9.14 ns
-   on the unbuffered new logic and added 825 buffers and 161 larger cells.
-   The flow's own check then read +0.41 ns setup and +0.07 ns hold. Still,
-   24 start cells moved: 15 that the repair made larger were moved to fit,
-   and 9 moved by 0.5 to 27.7 um for them.
+   smaller or moved by the setup repair. The first round found WNS -9.07 ns
+   on the unbuffered new logic and added 804 buffers and 207 larger cells.
+   The flow's own check then read +0.26 ns setup and +0.07 ns hold. Still,
+   27 start cells moved: 13 that the repair made larger were moved to fit,
+   and 14 moved by 0.5 to 4.3 um for them.
 #. The flow's fill, final report and GDS, then the slice views, one corner a
    session.
 
@@ -64,25 +68,28 @@ shift and capture modes keep over 17 ns of setup at every corner.
      - 1.1
    * - cells added, removed, resized, moved
      -
-     - 4,036 (3,049 of the patch, 987 of the repair), 2,972, 28, 24
+     - 4,014 (3,049 of the patch, 965 of the repair), 2,972, 26, 27
    * - nets rerouted
      -
-     - 8,443 of 29,613 (28.5%)
+     - 8,419 of 29,613 (28.4%)
    * - setup func and mbist, slow / typical / fast
      - +0.805 / +1.487 / +1.775 ns
-     - +0.497 / +1.496 / +1.781 ns
+     - +0.344 / +1.485 / +1.774 ns
    * - hold every mode, slow / typical / fast
      - +0.263 / +0.158 / +0.074 ns
-     - +0.271 / +0.162 / +0.076 ns
+     - +0.266 / +0.160 / +0.075 ns
    * - slice power, workload
      - 25.46 mW
-     - 25.83 mW
+     - 25.85 mW
    * - slice IR drop at the workload's power
      - 1.272 mV
-     - 1.335 mV
+     - 1.343 mV
+   * - top power with the four slices, and its own IR drop
+     - 125.89 mW, 1.581 mV
+     - 127.45 mW, 1.793 mV
    * - IR drop at 1.25 times, both levels added at a slice cell, VDD / VSS
      - 3.77 / 3.26 mV
-     - 3.886 / 3.293 mV (0.324% of 1.2 V, against 2%)
+     - 3.897 / 3.293 mV (0.325% of 1.2 V, against 2%)
    * - grid current density, worst share of the limit
      - 0.29 (a cell's Metal1 pin)
      - 0.288 (a cell's Metal1 pin)
@@ -90,62 +97,74 @@ shift and capture modes keep over 17 ns of setup at every corner.
      - 0, pass
      - 0, pass
    * - flat timing, func slow setup and hold, fast hold
-     - see run release_1_0
-     - +0.436, +0.240, +0.074 ns
+     - +0.735, +0.233, +0.073 ns
+     - +0.273, +0.235, +0.073 ns
 
-Sign-off of the slice (``signoff run -j 10 --record
-signoff/demod_slice_eco.toml``):
+Sign-off of the slice in the release run (``--release``, run release_1_1):
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 95 s
-   PASS  frozen       3 of 3 items passed, 148 s
-   PASS  slack        78 of 78 items passed, 182 s
-   PASS  mutants      2 of 2 items passed, 688 s
-   PASS  goals        2 of 2 items passed, 0 s
-   SIGNOFF PASS demod_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  equiv        6 of 6 items passed, 62 s
+   PASS  slack        78 of 78 items passed, 105 s
+   PASS  frozen       4 of 4 items passed, 108 s
+   PASS  mutants      2 of 2 items passed, 324 s
+   PASS  lvs          10 of 10 items passed, 354 s
+   PASS  drc          3 of 3 items passed, 412 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS demod_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The IR figures at 1.25 times come from ``make hot-spots LAYOUT_DIR=build/eco/layout
-SIGNOFF_DIR=build/eco/signoff POWER_OUT=build/eco/power
-SLICE_ABSTRACT=build/eco/layout/demod_slice/views`` on the sign-off runs of
-both ECO configurations. The map of the combined drop is
+The IR figures at 1.25 times come from ``make hot-spots
+LAYOUT_DIR=build/eco/layout SIGNOFF_DIR=build/eco/signoff
+POWER_OUT=build/eco/hot_spots SLICE_ABSTRACT=build/eco/layout/demod_slice/views``
+on the sign-off runs of both ECO configurations in the clone of run
+release_1_1. The map of the combined drop is
 doc/images/demod_slice_eco_ir_combined_VDD.png, copied from its output.
 
 .. code-block:: text
 
-   build/eco/signoff/demod_slice/ir/VDD.voltage.csv: 195632 pins, worst VDD drop 1.669 mV (0.139%) at 1.25 times the run's load
-   top's drop at the joints 0.981 to 2.217 mV, worst of the slices
-   combined worst VDD drop 3.886 mV (0.324% of 1.2 V) at 1.25 times the run's load, the slice's worst and the worst joint
+   build/eco/signoff/demod_slice/ir/VDD.voltage.csv: 195632 pins, worst VDD drop 1.679 mV (0.140%) at 1.25 times the run's load
+   top's drop at the joints 0.981 to 2.219 mV, worst of the slices
+   combined worst VDD drop 3.897 mV (0.325% of 1.2 V) at 1.25 times the run's load, the slice's worst and the worst joint
    combined worst VSS rise 3.293 mV (0.274% of 1.2 V) at 1.25 times the run's load, the slice's worst and the worst joint
 
-Sign-off of the top (``signoff run -j 6 --record signoff/demod_eco.toml``),
-whose slack reads the slice's new views and whose DRC and LVS run on the
-merged GDS:
+Sign-off of the top in the same run, whose slack reads the slice's new views
+and whose DRC and LVS run on the merged GDS:
 
 .. code-block:: text
 
-   PASS  frozen       2 of 2 items passed, 14 s
-   PASS  lvs          10 of 10 items passed, 571 s
-   PASS  drc          3 of 3 items passed, 3000 s
+   PASS  frozen       2 of 2 items passed, 10 s
+   PASS  slack        90 of 90 items passed, 70 s
+   PASS  lvs          10 of 10 items passed, 414 s
+   PASS  drc          3 of 3 items passed, 440 s
    PASS  levels       1 of 1 items passed, 0 s
-   SIGNOFF PASS demod_eco: 31 passed; not applicable: rebuilt, faults, record
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS demod_eco: 32 passed; not applicable: rebuilt, faults
 
 At the top the ECO changes setup and hold nowhere (+0.998 ns and +0.103 ns
 in every mode, as in 1.0). The workload's power with the four slices rises
-from 125.89 to 127.39 mW, and the top's own IR drop at that power from 1.581
-to 1.792 mV. The top's mutants (28 of 30 and 18 of 20) and coverage (99.49%
+from 125.89 to 127.45 mW, and the top's own IR drop at that power from 1.581
+to 1.793 mV. The top's mutants (28 of 30 and 18 of 20) and coverage (99.49%
 of lines, 97.70% of branches) are those of 1.0.
+
+The slice's mutants were drawn anew on the patched sources. In the
+sign-off of the first layout one more survived than in 1.0 (mutant 6 of
+that draw, bit 0 of ``index_next`` inverted in its comparison with
+``MAIN_TAP`` in ``dfe_training``). ``MAIN_TAP`` is 16, which is even, so the
+mutant is equivalent and no test can see it. The release run's draw caught 27
+of 30 and 19 of 20, as in 1.0.
 
 Worst paths
 -----------
 
 The worst setup path of 1.0 runs from ``u_dfe.phase[0]`` to the lane term
-``u_dfe.terms[106]`` (+0.805 ns). In 1.1 it runs from ``u_dfe.phase[3]`` to
-``u_dfe.terms[142]`` (+0.497 ns), followed by the tap file's own
-``ring[0][155]`` and ``ring[0][157]`` (+0.512 and +0.515 ns). The lane terms'
-logic did not change, but the phase and sample nets that feed them now also
-feed the new update logic, and the repair made no start cell smaller, so the
-path lost 0.31 ns to load.
+``u_dfe.terms[106]`` (+0.805 ns), and the update path into ``ring[0]`` had
++0.817 ns. In 1.1 the update path is the worst: from ``u_dfe.phase[1]`` to
+``u_dfe.u_tap_file.ring[0][130]`` (+0.344 ns) and ``ring[0][142]``
+(+0.380 ns), feedback bits of the tap adders, which the ECO replaced. Its
+cells were spread by the placer over the free sites of the tap file's column
+rather than placed by timing, and the repair closed it from -9.07 ns with
+buffers and larger cells alone.
 
 Runs that failed
 ----------------

@@ -60,7 +60,9 @@ eco_round_shift,2026-12-23,9b13482+,demod_slice,route,-0.188,-2.3,0.07,2473,0,,2
 eco_false_match,2026-12-23,9b13482+,demod_slice,signoff,,,,2535,0,,25588,"Carry form, 4,096 patterns: sign-off failed equiv on 15 registers of tap slot 1 and gate simulation on every run (DR-27)"
 eco_repair_as_flow,2026-12-23,9b13482+,demod_slice,route,0.04,0.00,0.07,2535,0,,25588,"Flow's repair as it stands: 31 start cells moved, 238 made smaller, lane term path at +0.06 ns (DR-29)"
 eco_1_1,2026-12-23,b3d4b81,demod_slice,signoff,0.497,0.00,0.076,2488,0,527047,25588,"ECO of release 1.1 on the routed slice of 1.0: SIGNOFF PASS; 3,049 cells added by the patch and 987 by the repair, 2,972 removed, 28 resized, 24 moved; 8,443 nets rerouted; 25.83 mW"
-handoff_1_1,2026-12-23,035889c,demod,final,,,,,,,,"make handoff of release 1.1 on the build of eco_1_1: bench PASS on both routed netlists of 1.1 (0 byte errors), power of one segment period 25.66 mW slice and 126.58 mW top, 97.4% and 98.4% of pins annotated; 12.6 min on a shared machine"
 eco_1_1,2026-12-23,b3d4b81,demod,signoff,0.998,0.00,0.103,,0,326028,12001,"Top of release 1.1: its DEF of 1.0 byte for byte, GDS with the ECO's slice merged, timing on the slice's new views: SIGNOFF PASS, levels PASS, 127.39 mW with the four slices; DRC 3,000 s with the kit's extra rules"
 handoff_1_0_request,2026-12-23,f39f25a,demod,final,,,,,,,,"make handoff HANDOFF_RELEASE=1.0 on this checkout's build of 1.0: bench PASS, 25.22 mW slice and 124.83 mW top, as in handoff_release; folder build/handoff-1.0"
 release_df019f6,2026-12-23,df019f6,demod_slice,signoff,,,,,,,,"Release run stopped in the ECO's sign-off: 1.0 passed (both DEFs byte for byte those of release_1_0), but the ECO's DEF differed from that of run eco_1_1, since the patch's starting places followed the string hash order of the search script; sorted, and the search runs with a fixed hash seed, which gives setup +0.344 ns against +0.497 ns (re-recorded)"
+release_1_1,2026-12-23,4755ce4,demod_slice,signoff,0.344,0.00,0.075,2473,0,527031,25588,"Release 1.1, make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 from a clean clone: demod_slice_eco SIGNOFF PASS, frozen 4 of 4, goals 4 of 4, record 18 of 18, mutants 27 of 30 and 19 of 20; 1.0 passed too, its DEFs byte for byte those of release_1_0; ECO DEF as in eco_1_1 (MD5 7a8b8a80)"
+release_1_1,2026-12-23,4755ce4,demod,signoff,0.998,0.00,0.103,,0,326028,12001,"Same run: demod_eco SIGNOFF PASS, levels PASS, record 19 of 19, 127.45 mW; every own check of both releases passes; 4,321 s for the whole make signoff"
+handoff_1_1,2026-12-23,4755ce4,demod,final,,,,,,,,"make handoff of release 1.1 in the clone of release_1_1: bench PASS on both routed netlists of 1.1 (0 byte errors), power of one segment period 25.67 mW slice and 126.65 mW top, 97.4% and 98.4% of pins annotated; 6.1 min"

@@ -4,7 +4,7 @@
 
 <img src="doc/images/demod_routed.png" width="480" alt="routed top: four slices in a row under the band of top logic">
 
-This is release 1.1 of the block. Both of its levels passed sign-off in run `eco_1_1`. It differs from release 1.0 in one rule: the tap update rounds its two terms to nearest (specification, Tap update). The change was made as a functional ECO on the routed slice of 1.0 (run `eco_1_1`). The patches in `eco/` are applied to a copy of the sources, a scripted stage patches the routed slice of 1.0 in place, and the top keeps its netlist, floorplan, grid and routing, with the new slice merged into its GDS. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It builds 1.0, then the ECO, and signs off all four configurations, `signoff/demod_slice.toml` and `signoff/demod.toml` for 1.0 and `signoff/demod_slice_eco.toml` and `signoff/demod_eco.toml` for 1.1, with the own checks on the routed netlists of both releases.
+This is release 1.1 of the block, commit 4755ce4, signed off in run `release_1_1`: a clean checkout of that commit passed `make signoff SIGNOFF_FLAGS=--release` with SIGNOFF PASS at all four configurations and every own check of both releases. It differs from release 1.0 in one rule: the tap update rounds its two terms to nearest (specification, Tap update). The change was made as a functional ECO on the routed slice of 1.0 (run `eco_1_1`). The patches in `eco/` are applied to a copy of the sources, a scripted stage patches the routed slice of 1.0 in place, and the top keeps its netlist, floorplan, grid and routing, with the new slice merged into its GDS. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It builds 1.0, then the ECO, and signs off all four configurations, `signoff/demod_slice.toml` and `signoff/demod.toml` for 1.0 and `signoff/demod_slice_eco.toml` and `signoff/demod_eco.toml` for 1.1, with the own checks on the routed netlists of both releases.
 
 Release 1.0 is commit d282891, signed off in run `release_1_0`. Its RTL, model, testbench, constraints and flow scripts are unchanged in this checkout, so `make slice-final top-final` rebuilds its databases byte for byte, and `make handoff HANDOFF_RELEASE=1.0` hands it off. A clean checkout of d282891 builds 1.0 alone.
 
@@ -14,21 +14,21 @@ Figures name the run and commit that gave them. Runs are listed in `runs/runs.cs
 
 | target | specification | release 1.1 | release 1.0 | run |
 |---|---|---|---|---|
-| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +0.497 ns slice, +0.998 ns top, extracted | +0.805 ns slice, +0.998 ns top | `eco_1_1`, `release_1_0` |
-| hold, both corners, every mode | met | +0.076 ns slice, +0.103 ns top; +0.074 ns flat across both levels | +0.074 ns slice, +0.103 ns top; +0.073 ns flat | `eco_1_1`, `release_1_0` |
-| fabric clock, scan clock | 10.0 ns, 40.0 ns | met in every mode at both corners | met | `eco_1_1`, `release_1_0` |
+| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +0.344 ns slice, +0.998 ns top, extracted | +0.805 ns slice, +0.998 ns top | `release_1_1`, `release_1_0` |
+| hold, both corners, every mode | met | +0.075 ns slice, +0.103 ns top; +0.073 ns flat across both levels | +0.074 ns slice, +0.103 ns top; +0.073 ns flat | `release_1_1`, `release_1_0` |
+| fabric clock, scan clock | 10.0 ns, 40.0 ns | met in every mode at both corners | met | `release_1_1`, `release_1_0` |
 | throughput, every channel | at least 10,762 ksymbol/s | 10,793 ksymbol/s with inputs at that rate and no overflow | 10,793 ksymbol/s | bench `workload` |
 | context switch | at most 100 cycles | 77 cycles | 77 cycles | bench `workload` |
 | core clock tree, top input to slice flops | skew 0.7 ns, insertion 5.1 ns | skew 0.320 ns, insertion 2.999 ns (slow corner) | skew 0.320 ns, insertion 2.998 ns | flat timing |
-| static IR drop, both levels at a slice cell | 2% (24 mV) at 1.25 times the power-virus power | 3.89 mV (0.32%) VDD, 3.29 mV VSS, of which the slice 1.67 mV and the top's worst joint 2.22 mV | 3.77 mV VDD, 3.26 mV VSS | `hot_spots` on the ECO's build, run `eco_1_1` |
-| grid current density | the PDK's DC limits | at most 0.29 of the limit (a cell's Metal1 supply pin) | 0.29 | `hot_spots`, run `eco_1_1` |
+| static IR drop, both levels at a slice cell | 2% (24 mV) at 1.25 times the power-virus power | 3.90 mV (0.32%) VDD, 3.29 mV VSS, of which the slice 1.68 mV and the top's worst joint 2.22 mV | 3.77 mV VDD, 3.26 mV VSS | `hot_spots` on the build of `release_1_1` |
+| grid current density | the PDK's DC limits | at most 0.29 of the limit (a cell's Metal1 supply pin) | 0.29 | `hot_spots` on the build of `release_1_1` |
 | antennas, the kit's deck made stricter | no marker | 0 markers in both GDS files | 0 markers | own check |
-| power of the workload (power virus) | | slice 25.83 mW, top 127.39 mW with the four slices | slice 25.46 mW, top 125.89 mW | `eco_1_1`, `release_1_0` |
-| ECO of the slice | cells moved at most 2%, nets rerouted at most 5% unless the change needs more | 4,036 cells added, 2,972 removed, 28 resized, 24 moved (0.08%); 8,443 nets rerouted (28.5%, the change alone rewires 13%) | | sign-off goals, run `eco_1_1` |
-| cells, slice | 17,000 planned, 34,000 ceiling | 25,588 cells from synthesis of the patched RTL | 25,291 | `eco_1_1` |
-| cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,001 cells from synthesis | 12,001 | `eco_1_1` |
+| power of the workload (power virus) | | slice 25.85 mW, top 127.45 mW with the four slices | slice 25.46 mW, top 125.89 mW | `release_1_1`, `release_1_0` |
+| ECO of the slice | cells moved at most 2%, nets rerouted at most 5% unless the change needs more | 4,014 cells added, 2,972 removed, 26 resized, 27 moved (0.09%); 8,419 nets rerouted (28.4%, the change alone rewires 13%) | | sign-off goals in `release_1_1`, run `eco_1_1` |
+| cells, slice | 17,000 planned, 34,000 ceiling | 25,588 cells from synthesis of the patched RTL | 25,291 | `release_1_1` |
+| cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,001 cells from synthesis | 12,001 | `release_1_1` |
 | outline | 2:1, fixed at RTL freeze | die 4,147.20 x 2,062.62 um (8.554 mm2, 2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | the same | sign-off goals `die_area_um2` |
-| testbench | passes, with mutants and coverage | 12 of 12 runs pass; mutants 26 of 30 and 19 of 20 in the slice, 28 of 30 and 18 of 20 in the top; 99.5% of lines, 97.7% to 98.0% of branches | 12 of 12; 27 of 30 and 19 of 20, 28 of 30 and 18 of 20 | `eco_1_1`, `release_1_0` |
+| testbench | passes, with mutants and coverage | 12 of 12 runs pass; mutants 27 of 30 and 19 of 20 in the slice, 28 of 30 and 18 of 20 in the top; 99.5% of lines, 97.7% to 98.0% of branches | 12 of 12; 27 of 30 and 19 of 20, 28 of 30 and 18 of 20 | `release_1_1`, `release_1_0` |
 | tap update | rounded to nearest, ties away from zero | held at every sample, reference and shift in the tap file and the model; fails on the 1.0 rule | floor rounding | unit bench `tap_rounding` (`make eco-unit`, `make eco-unit-frozen`) |
 | training sequence, trellis interleave | the standard's | PN511 held to the standard's first 28 symbols, period and ones; interleave held to six figures of the rule | the same | unit benches `pn511`, `trellis_order` (`make unit`) |
 
@@ -43,9 +43,8 @@ Closed since the first signed-off layout: the standard's PN511 and trellis code 
 | the interleave against the standard's printed table | the rule agrees with an open implementation of the standard's transmitter over 12 segments | the printed table was not at hand |
 | PN511 beyond its first 28 symbols | first 28 symbols, period 511 and 256 ones agree | the rest of the printed sequence was not at hand |
 | port budgets between the levels | met at each level's own sign-off | flat timing judges paths between registers only |
-| nets rerouted by the ECO | 8,443 of 29,613 (28.5%), goal raised to 30% | the change rewires 13% of the nets itself, and the router rerouted neighbours in the tap file's column, which no run tried to hold |
+| nets rerouted by the ECO | 8,419 of 29,613 (28.4%), goal raised to 30% | the change rewires 13% of the nets itself, and the router rerouted neighbours in the tap file's column, which no run tried to hold |
 | the top's frozen table | ports and netlist held by sign-off against 1.0's netlist, placement, pins and outline by the own check `eco-top-kept` (the DEF byte for byte) | sign-off takes a start equal to the final layout for an error, and the ECO leaves the top's DEF as it was |
-| a surviving mutant of the slice in 1.1 (6, in `dfe_training`) | 26 of 30 caught, against 27 of 30 in 1.0 | it inverts bit 0 of a comparison with 16, which is even, so it changes nothing that a test can see |
 | slice size | 25,291 cells against 17,000 planned | the equalizer's tap file and lanes |
 
 <img src="doc/images/demod_slice_routed.png" width="240" alt="routed slice: RAM strips to the east, logic between them and in the west column">
