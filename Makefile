@@ -8,7 +8,6 @@ include mk/synth.mk
 -include mk/power.mk
 -include mk/eco.mk
 -include mk/handoff.mk
--include mk/eco_function.mk
 
 SIGNOFF_JOBS ?= 4
 
@@ -17,7 +16,7 @@ SLICE_PLACED_DEF ?= build/layout/demod_slice/placed.def
 SLICE_PLACED_NETLIST ?= build/layout/demod_slice/placed.v
 
 .PHONY: all rtl-lint early early-slice early-top check signoff signoff-slice signoff-top signoff-own ci \
-	ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan ci-eco-function ci-eco-equiv
+	ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan
 
 all: synth
 
@@ -47,7 +46,7 @@ early-top: $(SYNTH_OUT)/demod/synth.v
 check:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/demod.toml --only lock,design,bench --out build/signoff/demod.function
 
-# full sign-off, slice then top, release 1.0 and then the ECO of 1.1
+# full sign-off, slice then top
 # each level is built to its GDS first, and the project's own checks follow
 SIGNOFF_SLICE_BUILD ?= slice-final
 SIGNOFF_TOP_BUILD ?= top-final
@@ -57,7 +56,7 @@ OWN_CHECKS ?= scan-shift reset-sim flat-timing floorplan-check antenna-strict cu
 # of them failed. With SIGNOFF_FLAGS=--release it is the release run.
 signoff:
 	@failed=0; \
-	for step in signoff-slice signoff-top signoff-own signoff-eco-slice signoff-eco-top signoff-eco-own; do \
+	for step in signoff-slice signoff-top signoff-own; do \
 	  $(MAKE) --no-print-directory $$step || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
@@ -84,8 +83,7 @@ signoff-own:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ROUTED_CHECKS)
 
 # continuous integration
-CI_STEPS := ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan unit \
-	ci-eco-function ci-eco-equiv eco-unit
+CI_STEPS := ci-tools ci-function ci-place ci-equiv ci-early-slice ci-early-top ci-floorplan unit
 
 ci:
 	@mkdir -p build/ci
@@ -111,14 +109,6 @@ CI_JOBS ?= 12
 
 ci-function:
 	$(SIGNOFF) run -j $(CI_JOBS) signoff/demod.toml --only lock,design,bench,mutants,coverage --out build/ci/demod.function
-
-# release 1.1 on its patched sources: the bench, mutants and coverage, and
-# the proof of its synthesis
-ci-eco-function: eco-sources
-	$(SIGNOFF) run -j $(CI_JOBS) signoff/demod_eco.toml --only lock,design,bench,mutants,coverage --out build/ci/demod_eco.function
-
-ci-eco-equiv:
-	$(MAKE) --no-print-directory eco-equiv
 
 ci-place:
 	$(MAKE) --no-print-directory place

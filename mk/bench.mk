@@ -4,8 +4,8 @@ BENCH_PERIOD_NS ?= 8.51
 TEST ?= workload
 SEED ?= 1
 
-# the bench's file list and design description; a copy of the sources
-# (mk/eco_function.mk) names its own
+# the bench's file list and design description; a patched copy of the
+# sources names its own
 BENCH_LIST ?= tb/demod_tb.f
 BENCH_DESIGN ?= design.json
 BENCH_FILES := $(shell cat $(BENCH_LIST))
@@ -63,7 +63,7 @@ bench-sim:
 # unit benches, each in tb/unit/NAME.f with the top NAME_tb. Each is built
 # and run in UNIT_ROOT, the folder that holds rtl/, model/ and tb/ (a copy of
 # the sources, for one), from its list in UNIT_DIR below that folder.
-UNIT_BENCHES ?= pn511 trellis_order dfe_core trellis model_loopback slice_control top_units
+UNIT_BENCHES ?= pn511 trellis_order dfe_core tap_rounding trellis model_loopback slice_control top_units
 UNIT_OUT ?= $(BENCH_OUT)/unit
 UNIT_ROOT ?= .
 UNIT_DIR ?= tb/unit

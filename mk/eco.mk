@@ -1,6 +1,9 @@
-# release 1.1, a functional ECO on the layouts of 1.0
-# The patches in eco/ are applied to a copy of the sources, so that the
-# frozen sources still build the 1.0 databases.
+# a functional ECO on the routed layouts of the main line
+# The patches in eco/ (RTL, model and bench, for patch -p1) are applied to a
+# copy of the sources, so that the sources of the main line still build its
+# databases. The main line holds no patch: release 1.1 was made this way on
+# the layouts of 1.0 (its release commit keeps its patches and sign-off
+# configurations), and these rules stand for the next ECO.
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -23,7 +26,7 @@ eco-sources: $(ECO_SRC)/patched
 ECO_TOP_FILES = $(call design_files,$(ECO_DIR)/design.json)
 ECO_SLICE_FILES = $(call design_files,$(ECO_DIR)/designs/demod_slice.json)
 
-# synthesis of the patched slice, by the rules of 1.0 with the copy's sources
+# synthesis of the patched slice, by the main line's rules with the copy's sources
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_MAKE = $(MAKE) --no-print-directory SYNTH_OUT=$(ECO_SYNTH) SLICE_FILES="$(ECO_SLICE_FILES)"
 
@@ -64,7 +67,7 @@ $(ECO_PATCH)/edits.tcl: $(ECO_PATCH)/routed.dump $(ECO_PATCH)/patched.dump scrip
 
 eco-patch: $(ECO_PATCH)/edits.tcl
 
-# the ECO stage on the routed slice of 1.0, then the flow's own fill and
+# the ECO stage on the routed slice of the main line, then the flow's own fill and
 # final stages in a variant of their own
 $(SLICE_ECO_RESULTS)/5_2_eco_patch.odb: $(ECO_PATCH)/edits.tcl flow/scripts/eco_apply.tcl
 	rm -rf $(foreach folder,results logs reports objects,$(SLICE_DIR)/$(folder)/ihp-sg13g2/demod_slice/eco/[0-9]*)
@@ -85,8 +88,8 @@ $(SLICE_ECO_RESULTS)/5_2_route.odb: $(ECO_PATCH)/proved flow/scripts/eco_repair.
 	$(call flow,demod_slice,eco) run RUN_SCRIPT=$(abspath flow/scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_2_eco_repair
 	test -f $@
 
-# the own checks of 1.1 run with the ECO's folder as LAYOUT_DIR, where these
-# files would also match the rules of 1.0
+# own checks run with the ECO's folder as LAYOUT_DIR, where these
+# files would also match the main line's rules
 ifneq ($(LAYOUT_DIR),$(ECO_DIR)/layout)
 $(SLICE_ECO_DIR)/final.def: $(SLICE_ECO_RESULTS)/5_2_route.odb
 	$(call flow,demod_slice,eco) do-5_3_fillcell do-5_route do-5_route.sdc $(FINAL_STEPS)
@@ -135,53 +138,14 @@ endif
 
 eco: eco-slice-views eco-top-views
 
-# sign-off of 1.1 and the own checks on its routed netlists
-# The power scripts read each level's sign-off folder by the level's name.
-ECO_SIGNOFF := $(ECO_DIR)/signoff
-ECO_CHECKS := LAYOUT_DIR=$(ECO_DIR)/layout SIGNOFF_DIR=$(ECO_SIGNOFF) CHECKS_OUT=$(ECO_DIR)/checks \
-	POWER_OUT=$(ECO_DIR)/power SLICE_ABSTRACT=$(SLICE_ECO_DIR)/views \
-	CHECK_SLICE_NETLIST=$(SLICE_ECO_DIR)/views/demod_slice.v CHECK_TOP_NETLIST=$(TOP_ECO_DIR)/views/demod.v \
-	NETLIST=$(TOP_ECO_DIR)/views/demod.v \
-	FLAT_TOP_SPEF_SLOW=$(TOP_ECO_DIR)/views/demod_slow.spef FLAT_TOP_SPEF_FAST=$(TOP_ECO_DIR)/views/demod_fast.spef \
-	FLAT_SLICE_SPEF_SLOW=$(SLICE_ECO_DIR)/views/demod_slice_slow.spef \
-	FLAT_SLICE_SPEF_FAST=$(SLICE_ECO_DIR)/views/demod_slice_fast.spef
-ECO_PLACED := $(SLICE_ECO_DIR)/placed.def $(TOP_ECO_DIR)/placed.def
-
-.PHONY: signoff-eco-slice signoff-eco-top signoff-eco-own eco-own-inputs
-
-signoff-eco-slice:
-	$(MAKE) --no-print-directory eco-slice-views
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/demod_slice_eco.toml
-
-signoff-eco-top:
-	$(MAKE) --no-print-directory eco-top-views
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/demod_eco.toml
-
-# the floorplan check reads the slice after the ECO and the top's placement,
-# which the ECO keeps
-eco-own-inputs: eco-top-views $(TOP_DIR)/placed.def
-	mkdir -p $(ECO_SIGNOFF)
-	ln -sfn $(abspath build/signoff/demod_slice_eco) $(ECO_SIGNOFF)/demod_slice
-	ln -sfn $(abspath build/signoff/demod_eco) $(ECO_SIGNOFF)/demod
-	cp $(SLICE_ECO_DIR)/final.def $(SLICE_ECO_DIR)/placed.def
-	cp $(TOP_DIR)/placed.def $(TOP_ECO_DIR)/placed.def
-
-# The checks run in an inner make whose LAYOUT_DIR is the ECO's, so they
-# name no layout target there, and the top's DEFs of both releases are given
-# from outside.
-ECO_TOP_KEPT := TOP_KEPT_START=$(TOP_DIR)/final.def TOP_KEPT_FINAL=$(TOP_ECO_DIR)/final.def
-
-signoff-eco-own: eco-own-inputs
-	$(MAKE) --no-print-directory -k $(addprefix -o ,$(ECO_PLACED)) $(OWN_CHECKS) eco-top-kept $(ECO_CHECKS) \
-	  $(ECO_TOP_KEPT)
-
-# the top of 1.1 is that of 1.0 byte for byte, placement, pins and outline
-# with it; the fault moves the first fixed cell of a copy by 100 um
+# the top after an ECO of the slice is the top's DEF before it byte for
+# byte, placement, pins and outline with it; the fault moves the first fixed
+# cell of a copy by 100 um
 TOP_KEPT_START ?= $(TOP_DIR)/final.def
 TOP_KEPT_FINAL ?= $(TOP_ECO_DIR)/final.def
 top_kept = test -f $(TOP_KEPT_START) && cmp -s $(TOP_KEPT_START) $(1) \
-	&& echo "eco-top-kept: $(1) is the top's DEF of 1.0, $(TOP_KEPT_START)" \
-	|| { echo "eco-top-kept: $(1) differs from the top's DEF of 1.0, $(TOP_KEPT_START)"; false; }
+	&& echo "eco-top-kept: $(1) is the top's DEF before the ECO, $(TOP_KEPT_START)" \
+	|| { echo "eco-top-kept: $(1) differs from the top's DEF before the ECO, $(TOP_KEPT_START)"; false; }
 
 .PHONY: eco-top-kept eco-top-kept-fault
 

@@ -1,18 +1,17 @@
 include tools/handoff.mk
 
-# release 1.1 by default, whose layouts are those of the ECO;
-# HANDOFF_RELEASE=1.0 hands off the layouts of 1.0
-HANDOFF_RELEASE ?= 1.1
-handoff_eco = $(filter 1.1,$(HANDOFF_RELEASE))
-HANDOFF_DIR ?= build/handoff$(if $(handoff_eco),,-$(HANDOFF_RELEASE))
-HANDOFF_WORK ?= build/h_handoff$(if $(handoff_eco),,-$(HANDOFF_RELEASE))
+# the release that the checkout builds; releases 1.0 and 1.1 are handed off
+# from their own release commits (README)
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/h_handoff
 
 # the build that holds both routed levels
 # The project's own build is made through the views' targets first. Any other
 # (HANDOFF_BUILD=/path/to/build) is read as it stands and never rebuilt.
 HANDOFF_BUILD ?= build
 handoff_own = $(filter build,$(HANDOFF_BUILD))
-handoff_layout = $(if $(handoff_own),$(if $(handoff_eco),$(ECO_DIR)/layout,$(LAYOUT_DIR)),$(HANDOFF_BUILD)/layout)
+handoff_layout = $(if $(handoff_own),$(LAYOUT_DIR),$(HANDOFF_BUILD)/layout)
 HANDOFF_SLICE = $(handoff_layout)/demod_slice
 HANDOFF_TOP = $(handoff_layout)/demod
 
@@ -40,8 +39,7 @@ HANDOFF_YOSYS ?= yosys
 # bench and model
 # They are read from the checkout that holds the build, so that the stimulus
 # and the expected bytes are those of its netlists.
-HANDOFF_SOURCE ?= $(if $(handoff_own),$(if $(handoff_eco),$(ECO_SRC),.),$(abspath $(HANDOFF_BUILD)/..))
-# the patched copy of 1.1 exists only once make has built it
+HANDOFF_SOURCE ?= $(if $(handoff_own),.,$(abspath $(HANDOFF_BUILD)/..))
 handoff_bench = $(addprefix $(HANDOFF_SOURCE)/,$(shell test ! -f $(HANDOFF_SOURCE)/tb/demod_tb.f || cat $(HANDOFF_SOURCE)/tb/demod_tb.f))
 
 comma := ,
@@ -56,7 +54,7 @@ $(HANDOFF_WORK)/settings.txt: handoff-settings
 	@mkdir -p $(@D)
 	@echo '$(handoff_settings)' | cmp -s - $@ || echo '$(handoff_settings)' >$@
 
-handoff_views = $(if $(handoff_eco),eco-slice-views eco-top-views,slice-final slice-views top-final top-views)
+handoff_views = slice-final slice-views top-final top-views
 
 handoff: $(if $(handoff_own),$(handoff_views)) handoff-sdc handoff-activity handoff-power
 	@mkdir -p $(HANDOFF_DIR)

@@ -196,16 +196,35 @@ module dfe_core #(
   end
 
   // step sizes, 15 freezes
+  // The shifted term is rounded to nearest with ties away from zero, so that
+  // a sample and its negative move a tap by opposite steps. The rounding bit
+  // enters the tap adder as its carry.
+  function automatic logic round_up(
+    input logic signed [9:0] value,
+    input logic [3:0]        shift
+  );
+    logic signed [15:0] wide;
+    logic [15:0]        below_half;
+    wide       = 16'(value);
+    below_half = ((16'd1 << shift) - 16'd1) >> 1;
+    return (shift != 4'd0) && wide[shift-4'd1] && (|(wide & below_half) || !wide[15]);
+  endfunction
+
   logic signed [9:0]  step_ff [LANES];
   logic signed [9:0]  step_fb [FB_SLOTS];
+  logic [LANES-1:0]   round_ff;
+  logic [FB_SLOTS-1:0] round_fb;
   logic signed [9:0]  scaled_reference [FB_SLOTS];
 
   always_comb begin
-    for (int i = 0; i < LANES; i++)
-      step_ff[i] = (mu_ff == 4'd15) ? 10'sd0 : $signed(update_sample[i]) >>> mu_ff;
+    for (int i = 0; i < LANES; i++) begin
+      step_ff[i]  = (mu_ff == 4'd15) ? 10'sd0 : $signed(update_sample[i]) >>> mu_ff;
+      round_ff[i] = (mu_ff != 4'd15) && round_up($signed(update_sample[i]), mu_ff);
+    end
     for (int q = 0; q < FB_SLOTS; q++) begin
       scaled_reference[q] = {update_reference[q], 6'd0};
-      step_fb[q] = (mu_fb == 4'd15) ? 10'sd0 : scaled_reference[q] >>> mu_fb;
+      step_fb[q]  = (mu_fb == 4'd15) ? 10'sd0 : scaled_reference[q] >>> mu_fb;
+      round_fb[q] = (mu_fb != 4'd15) && round_up(scaled_reference[q], mu_fb);
     end
   end
 
@@ -221,6 +240,8 @@ module dfe_core #(
     .step_down  (step_down),
     .step_ff    (step_ff),
     .step_fb    (step_fb),
+    .round_ff   (round_ff),
+    .round_fb   (round_fb),
     .chain_shift(chain_shift),
     .chain_in   (tap_chain_in),
     .chain_out  (ctx_out),

@@ -6,6 +6,8 @@ module dfe_tap_file #(
   input  logic               step_down,
   input  logic signed [9:0]  step_ff [LANES],
   input  logic signed [9:0]  step_fb [2*LANES],
+  input  logic [LANES-1:0]   round_ff,
+  input  logic [2*LANES-1:0] round_fb,
   input  logic               chain_shift,
   input  logic [63:0]        chain_in,
   output logic [63:0]        chain_out,
@@ -31,10 +33,11 @@ module dfe_tap_file #(
   function automatic logic signed [15:0] step_tap(
     input logic signed [15:0] tap,
     input logic signed [9:0]  step,
+    input logic               round,
     input logic               down
   );
     logic signed [16:0] sum;
-    sum = down ? 17'(tap) - 17'(step) : 17'(tap) + 17'(step);
+    sum = 17'(tap) + (down ? ~17'(step) : 17'(step)) + 17'(down ^ round);
     if (sum > 17'sd32767)
       return 16'sd32767;
     else if (sum < -17'sd32768)
@@ -46,9 +49,9 @@ module dfe_tap_file #(
   // sign-error step into the read position
   always_comb begin
     for (int s = 0; s < LANES; s++)
-      stepped[16*s +: 16] = step_tap(ring[1][16*s +: 16], step_ff[s], step_down);
+      stepped[16*s +: 16] = step_tap(ring[1][16*s +: 16], step_ff[s], round_ff[s], step_down);
     for (int s = 0; s < 2 * LANES; s++)
-      stepped[16*(LANES+s) +: 16] = step_tap(ring[1][16*(LANES+s) +: 16], step_fb[s], step_down);
+      stepped[16*(LANES+s) +: 16] = step_tap(ring[1][16*(LANES+s) +: 16], step_fb[s], round_fb[s], step_down);
   end
 
   always_comb begin

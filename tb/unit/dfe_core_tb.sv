@@ -113,6 +113,16 @@ module dfe_core_tb;
     return value;
   endfunction
 
+  // update term of release 1.1: value / 2**shift rounded to nearest, ties
+  // away from zero
+  function automatic int update_term(int value, int shift);
+    if (shift == 0)
+      return value;
+    if (value < 0)
+      return -((-value + (1 << (shift - 1))) >> shift);
+    return (value + (1 << (shift - 1))) >> shift;
+  endfunction
+
   function automatic int x_at(int ch, int n);
     return (n < 0) ? 0 : x_stream[ch][n];
   endfunction
@@ -161,10 +171,10 @@ module dfe_core_tb;
       s = e_minus[ch][n-2] ? -1 : 1;
       if (mu_ff != 15)
         for (int k = 0; k < 24; k++)
-          ff_tap[ch][k] = sat16(ff_tap[ch][k] - s * (x_at(ch, n - 2 - k) >>> mu_ff));
+          ff_tap[ch][k] = sat16(ff_tap[ch][k] - s * update_term(x_at(ch, n - 2 - k), mu_ff));
       if (mu_fb != 15)
         for (int j = 1; j <= 48; j++)
-          fb_tap[ch][j] = sat16(fb_tap[ch][j] - s * ((64 * r_at(ch, n - 2 - j)) >>> mu_fb));
+          fb_tap[ch][j] = sat16(fb_tap[ch][j] - s * update_term(64 * r_at(ch, n - 2 - j), mu_fb));
     end
 
     sum = 0;
