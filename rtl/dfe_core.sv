@@ -33,7 +33,7 @@ module dfe_core #(
   localparam int LAST_SYMBOL = demod_pkg::SEGMENT_SYMBOLS - 1;
 
   // context chain. The tap file holds the low words of every chain bit,
-  // CYCLES words for each 64 bits of a ring position, and the delay lines
+  // CYCLES words for each 64 bits of a tap bank, and the delay lines
   // and run state take the words above, bit by bit. Bits left over travel
   // through the lane term registers, whose contents are not needed between
   // runs.
@@ -44,12 +44,13 @@ module dfe_core #(
   localparam int TERM_BITS     = 36 * LANES;
   localparam int CARRY_BITS    = LINE_BITS - STATE_BITS;
 
-  // a restart shifts in zeros but for bit 14 of f[16]
+  // A restart shifts in zeros but for bit 14 of f[16]. Its bank, 16 / LANES,
+  // stands (16 / LANES + 1) % CYCLES places after the read bank between runs.
   localparam int MAIN_INDEX = 16 * (16 % LANES) + 14;
   localparam int MAIN_LANE  = MAIN_INDEX % 64;
   localparam int MAIN_WORD  = CYCLES * (MAIN_INDEX / 64) + (16 / LANES + 1) % CYCLES;
 
-  function automatic int ring_words(int lane);
+  function automatic int tap_words(int lane);
     return CYCLES * ((POSITION_BITS - 1 - lane) / 64 + 1);
   endfunction
 
@@ -57,7 +58,7 @@ module dfe_core #(
     int start;
     start = 0;
     for (int b = 0; b < lane; b++)
-      start += WORDS - ring_words(b);
+      start += WORDS - tap_words(b);
     return start;
   endfunction
 
@@ -115,17 +116,41 @@ module dfe_core #(
   logic [63:0]          tap_chain_in;
 
   // clock gates
-  logic ring_clk;
+  logic step_clk;
+  logic symbol_clk;
+  logic training_clk;
+  logic decision_clk;
   logic sample_clk;
   logic reference_clk;
   logic lane_clk;
   logic multiple_clk;
 
-  clock_gate u_ring_gate (
+  clock_gate u_step_gate (
     .clk        (clk),
-    .enable     (turn | chain_shift),
+    .enable     (start),
     .test_enable(test_enable),
-    .gated_clk  (ring_clk)
+    .gated_clk  (step_clk)
+  );
+
+  clock_gate u_symbol_gate (
+    .clk        (clk),
+    .enable     (start | boundary),
+    .test_enable(test_enable),
+    .gated_clk  (symbol_clk)
+  );
+
+  clock_gate u_training_gate (
+    .clk        (clk),
+    .enable     (start | decide),
+    .test_enable(test_enable),
+    .gated_clk  (training_clk)
+  );
+
+  clock_gate u_decision_gate (
+    .clk        (clk),
+    .enable     (decide),
+    .test_enable(test_enable),
+    .gated_clk  (decision_clk)
   );
 
   clock_gate u_sample_gate (
@@ -156,9 +181,9 @@ module dfe_core #(
     .gated_clk  (multiple_clk)
   );
 
-  // tap data for the read and update positions, selected by phase. The
-  // ring reads group phase - 1 and steps group phase; samples enter at the
-  // end of phase 0 and references at the end of phase CYCLES - 1.
+  // tap data for the read and update groups, selected by phase. The lanes
+  // read group phase - 1 and the update steps group phase. Samples enter at
+  // the end of phase 0 and references at the end of phase CYCLES - 1.
   logic [9:0]  read_sample [LANES];
   logic [9:0]  update_sample [LANES];
   logic [3:0]  read_reference [FB_SLOTS];
@@ -235,8 +260,10 @@ module dfe_core #(
   dfe_tap_file #(
     .LANES(LANES)
   ) u_tap_file (
-    .clk        (ring_clk),
+    .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable(test_enable),
+    .update     (turn),
     .step_down  (step_down),
     .step_ff    (step_ff),
     .step_fb    (step_fb),
@@ -321,7 +348,7 @@ module dfe_core #(
   );
 
   dfe_training u_training (
-    .clk           (clk),
+    .clk           (training_clk),
     .rst_n         (rst_n),
     .start         (start),
     .run_field     (run_field),
@@ -368,7 +395,7 @@ module dfe_core #(
 
   for (genvar b = 0; b < 64; b++) begin : g_chain
     localparam int START  = line_start(b);
-    localparam int LENGTH = WORDS - ring_words(b);
+    localparam int LENGTH = WORDS - tap_words(b);
 
     assign tap_chain_in[b] = line_view[START];
     assign line_next[START +: LENGTH] = {chain_in[b], line_view[START + 1 +: LENGTH - 1]};
@@ -452,6 +479,27 @@ module dfe_core #(
     end
   end
 
+  // step sizes of the run
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mu_ff <= '0;
+      mu_fb <= '0;
+    end else begin
+      mu_ff <= run_mu_ff;
+      mu_fb <= run_mu_fb;
+    end
+  end
+
+  // symbol count of the update
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n)
+      update_symbol <= '0;
+    else if (start)
+      update_symbol <= '0;
+    else
+      update_symbol <= update_symbol + 10'd1;
+  end
+
   // run control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -460,9 +508,6 @@ module dfe_core #(
       updating      <= 1'b0;
       deciding      <= 1'b0;
       phase         <= '0;
-      update_symbol <= '0;
-      mu_ff         <= '0;
-      mu_fb         <= '0;
       restart_count <= '0;
     end else begin
       if (restart & ~busy)
@@ -476,22 +521,16 @@ module dfe_core #(
         updating      <= 1'b1;
         deciding      <= 1'b0;
         phase         <= CYCLES'(1);
-        update_symbol <= '0;
-        mu_ff         <= run_mu_ff;
-        mu_fb         <= run_mu_fb;
       end else begin
         if (run_done)
           run_busy <= 1'b0;
         if (advance)
           phase <= {phase[CYCLES-2:0], phase[CYCLES-1]};
         if (boundary) begin
-          update_symbol <= update_symbol + 10'd1;
-          deciding      <= 1'b1;
+          deciding <= 1'b1;
           if (update_symbol == 10'(LAST_SYMBOL))
             updating <= 1'b0;
         end
-        // the phase is 0 between runs, so that every step is 0 while the
-        // chain shifts through the tap update
         if (decide & last) begin
           running  <= 1'b0;
           deciding <= 1'b0;
@@ -504,23 +543,27 @@ module dfe_core #(
   // soft output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_done           <= 1'b0;
-      soft_valid         <= 1'b0;
+      run_done   <= 1'b0;
+      soft_valid <= 1'b0;
+    end else begin
+      run_done   <= decide & last;
+      soft_valid <= decide & has_position;
+    end
+  end
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
+    if (!rst_n) begin
       soft_value         <= '0;
       soft_data          <= 1'b0;
       soft_segment_start <= 1'b0;
       soft_field         <= 1'b0;
       soft_gap           <= 1'b0;
     end else begin
-      run_done   <= decide & last;
-      soft_valid <= decide & has_position;
-      if (decide) begin
-        soft_value         <= soft_new;
-        soft_data          <= position_data;
-        soft_segment_start <= position_start;
-        soft_field         <= position_field;
-        soft_gap           <= position_gap;
-      end
+      soft_value         <= soft_new;
+      soft_data          <= position_data;
+      soft_segment_start <= position_start;
+      soft_field         <= position_field;
+      soft_gap           <= position_gap;
     end
   end
 

@@ -319,6 +319,72 @@ module dfe_core_tb;
     end
   end
 
+  // taps read straight from the banks of the tap file
+  localparam int SLOTS    = 3 * LANES;
+  localparam int FB_SLOTS = 2 * LANES;
+
+  typedef enum int {RESET_TAPS, ROUND_TRIP, APART, ONE_HOT} check_t;
+  localparam int CHECKS = 4;
+  localparam string CHECK_NAME [CHECKS] = '{"taps after reset and restart", "taps kept across the chain",
+                                            "turn apart from chain_shift", "one-hot pointer"};
+
+  int failures [CHECKS];
+  int kept_taps [2][CYCLES][SLOTS];
+  int tap_sets_checked;
+
+  // each check prints its own first errors, whatever the soft outputs do
+  function automatic void fail(check_t check, string message);
+    errors++;
+    failures[check]++;
+    if (failures[check] <= 10)
+      $display("%0t: %s", $time, message);
+  endfunction
+
+  function automatic int tap_at(int group, int slot);
+    return int'($signed(dut.u_tap_file.bank[group][16*slot +: 16]));
+  endfunction
+
+  function automatic string tap_name(int group, int slot);
+    if (slot < LANES)
+      return $sformatf("f[%0d]", group * LANES + slot);
+    return $sformatf("b[%0d]", ((group + 1) % CYCLES) * FB_SLOTS + slot - LANES + 1);
+  endfunction
+
+  function automatic void check_reset_taps(string when);
+    int expected;
+    for (int g = 0; g < CYCLES; g++)
+      for (int s = 0; s < SLOTS; s++) begin
+        expected = (s < LANES && g * LANES + s == MAIN_TAP) ? 16384 : 0;
+        if (tap_at(g, s) != expected)
+          fail(RESET_TAPS, $sformatf("%s = %0d after %s, expected %0d", tap_name(g, s), tap_at(g, s), when, expected));
+      end
+    tap_sets_checked++;
+  endfunction
+
+  function automatic void keep_taps(int ch);
+    for (int g = 0; g < CYCLES; g++)
+      for (int s = 0; s < SLOTS; s++)
+        kept_taps[ch][g][s] = tap_at(g, s);
+  endfunction
+
+  function automatic void check_kept_taps(int ch, string when);
+    for (int g = 0; g < CYCLES; g++)
+      for (int s = 0; s < SLOTS; s++)
+        if (tap_at(g, s) != kept_taps[ch][g][s])
+          fail(ROUND_TRIP, $sformatf("channel %0d: %s = %0d after %s, %0d before", ch, tap_name(g, s), tap_at(g, s),
+                                     when, kept_taps[ch][g][s]));
+    tap_sets_checked++;
+  endfunction
+
+  // The banks match release 1.1's ring only while the update and the chain
+  // take turns and exactly one bank is read.
+  always @(negedge clk) begin
+    if (dut.turn && dut.chain_shift)
+      fail(APART, "turn and chain_shift both asserted");
+    if (!$onehot(dut.u_tap_file.pointer))
+      fail(ONE_HOT, $sformatf("tap file pointer %b not one-hot", dut.u_tap_file.pointer));
+  end
+
   // one segment run of the loaded channel
   task automatic run_segment(bit field, bit gap, int mu_ff, int mu_fb, int gain = 0);
     int index;
@@ -400,9 +466,12 @@ module dfe_core_tb;
   logic [63:0] saved [2][CTX_WORDS];
 
   task automatic switch_to(int ch);
+    keep_taps(loaded);
     for (int w = 0; w < CTX_WORDS; w++) begin
-      while ($urandom_range(3, 0) == 0)
+      while ($urandom_range(3, 0) == 0) begin
         @(posedge clk);
+        #(DRIVE_NS);
+      end
       ctx_shift = 1'b1;
       ctx_in = saved[ch][w];
       saved[loaded][w] = ctx_out;
@@ -412,14 +481,18 @@ module dfe_core_tb;
       ctx_in = 64'bx;
     end
     loaded = ch;
+    check_kept_taps(ch, "the switch back");
   endtask
 
   // read the loaded context by passing it once round the chain, and give it
   // to the other channel too
   task automatic copy_context();
+    keep_taps(loaded);
     for (int w = 0; w < CTX_WORDS; w++) begin
-      while ($urandom_range(3, 0) == 0)
+      while ($urandom_range(3, 0) == 0) begin
         @(posedge clk);
+        #(DRIVE_NS);
+      end
       ctx_shift = 1'b1;
       ctx_in = ctx_out;
       saved[0][w] = ctx_out;
@@ -429,6 +502,8 @@ module dfe_core_tb;
       ctx_shift = 1'b0;
       ctx_in = 64'bx;
     end
+    check_kept_taps(loaded, "a pass round the chain");
+    keep_taps(1 - loaded);
   endtask
 
   task automatic restart_core();
@@ -441,6 +516,7 @@ module dfe_core_tb;
     do
       @(negedge clk);
     while (busy);
+    check_reset_taps("the restart");
     @(posedge clk);
     #(DRIVE_NS);
     for (int ch = 0; ch < 2; ch++)
@@ -451,6 +527,8 @@ module dfe_core_tb;
   initial begin
     errors = 0;
     outputs_checked = 0;
+    tap_sets_checked = 0;
+    failures = '{default: 0};
     saturated_high = 0;
     saturated_low = 0;
     wrapped_sums = 0;
@@ -489,6 +567,7 @@ module dfe_core_tb;
     monitoring = 1;
     @(posedge clk);
     #(DRIVE_NS);
+    check_reset_taps("reset");
     copy_context();
 
     // channel 0 trains on a field sync segment, then runs data
@@ -534,9 +613,15 @@ module dfe_core_tb;
     $display("reference: %0d tap steps saturated high and %0d low, %0d wrapped sums, %0d clipped decisions, %0d clipped soft values, %0d training symbols",
              saturated_high, saturated_low, wrapped_sums, clipped_decisions, clipped_soft, trained_symbols);
     if (errors == 0)
-      $display("PASS dfe_core_tb LANES=%0d: %0d soft outputs checked, no mismatch", LANES, outputs_checked);
-    else
-      $fatal(1, "dfe_core_tb LANES=%0d: %0d errors in %0d soft outputs", LANES, errors, outputs_checked);
+      $display("PASS dfe_core_tb LANES=%0d: %0d soft outputs and %0d tap sets checked, no mismatch", LANES,
+               outputs_checked, tap_sets_checked);
+    else begin
+      for (int c = 0; c < CHECKS; c++)
+        if (failures[c] != 0)
+          $display("%s: %0d errors", CHECK_NAME[c], failures[c]);
+      $fatal(1, "dfe_core_tb LANES=%0d: %0d errors in %0d soft outputs and %0d tap sets", LANES, errors,
+             outputs_checked, tap_sets_checked);
+    end
     $finish;
   end
 

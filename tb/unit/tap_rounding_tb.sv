@@ -63,7 +63,6 @@ module tap_rounding_tb;
                                             "model r_step of a new reference"};
 
   bit seen [PLACES][SHIFTS][SAMPLES];
-  logic [16 * 3 * LANES - 1:0] zero_ring [24 / LANES] = '{default: '0};
   int checked [PLACES];
   int differ [PLACES];
   int mismatches;
@@ -103,10 +102,10 @@ module tap_rounding_tb;
     end
   endfunction
 
-  // dfe_core: what a tap moves by. The tap file's ring position 1, the taps
-  // being stepped, is forced to 0, so that its stepped word holds +term for a
-  // step up and -term for a step down, whatever part of the term the core
-  // and the tap file each make. Lane i takes the 10-bit sample n + 170 i and
+  // dfe_core: what a tap moves by. The tap file's update operand, the taps
+  // of the bank being stepped, is forced to 0, so that its stepped word
+  // holds +term for a step up and -term for a step down, whatever part of
+  // the term the core and the tap file each make. Lane i takes the 10-bit sample n + 170 i and
   // slot q the 4-bit reference n + q, both modulo their range, so that each
   // lane and each slot sees every value as n runs.
   task automatic check_rtl(int shift);
@@ -192,7 +191,7 @@ module tap_rounding_tb;
     rst_n = 1'b0;
     check_rule();
     #1;
-    force dut.u_tap_file.ring = zero_ring;
+    force dut.u_tap_file.update_group = '0;
 
     for (int shift = 0; shift < SHIFTS; shift++) begin
       check_rtl(shift);
