@@ -1,6 +1,7 @@
 module ctx_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        switch_start,
   input  logic        outgoing,
   input  logic        copy_start,
@@ -113,28 +114,57 @@ module ctx_ctrl (
   // finished, so the count is 2 in the cycle after it
   logic       counting;
   logic [7:0] elapsed;
+  logic       elapsed_load;
+  logic       elapsed_clk;
+  logic       cycles_load;
+  logic       cycles_clk;
+
+  assign elapsed_load = switch_start | (counting & (elapsed != 8'hff));
+  assign cycles_load  = ~switch_start & counting & first_sample;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counting      <= 1'b0;
-      elapsed       <= '0;
-      switch_done   <= 1'b0;
-      switch_cycles <= '0;
+      counting    <= 1'b0;
+      switch_done <= 1'b0;
     end else begin
       switch_done <= 1'b0;
       if (switch_start) begin
         counting <= 1'b1;
-        elapsed  <= 8'd2;
-      end else if (counting) begin
-        if (elapsed != 8'hff)
-          elapsed <= elapsed + 8'd1;
-        if (first_sample) begin
-          counting      <= 1'b0;
-          switch_done   <= 1'b1;
-          switch_cycles <= elapsed;
-        end
+      end else if (counting & first_sample) begin
+        counting    <= 1'b0;
+        switch_done <= 1'b1;
       end
     end
+  end
+
+  clock_gate u_elapsed_gate (
+    .clk        (clk),
+    .enable     (elapsed_load),
+    .test_enable(test_enable),
+    .gated_clk  (elapsed_clk)
+  );
+
+  always_ff @(posedge elapsed_clk or negedge rst_n) begin
+    if (!rst_n)
+      elapsed <= '0;
+    else if (switch_start)
+      elapsed <= 8'd2;
+    else
+      elapsed <= elapsed + 8'd1;
+  end
+
+  clock_gate u_cycles_gate (
+    .clk        (clk),
+    .enable     (cycles_load),
+    .test_enable(test_enable),
+    .gated_clk  (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk or negedge rst_n) begin
+    if (!rst_n)
+      switch_cycles <= '0;
+    else
+      switch_cycles <= elapsed;
   end
 
 endmodule

@@ -99,6 +99,7 @@ module demod_slice #(
   slice_restart u_restart (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .bist_en      (bist_en_q),
     .clear        (clear),
     .clear_address(clear_address),
@@ -196,6 +197,7 @@ module demod_slice #(
   seg_sched u_sched (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .ready         (ready),
     .segment_ready (segment_ready),
     .segment_field (segment_field),
@@ -235,6 +237,7 @@ module demod_slice #(
   ctx_ctrl u_ctx (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_enable        (scan_en),
     .switch_start       (switch_start),
     .outgoing           (channel),
     .copy_start         (copy_start),
@@ -528,6 +531,7 @@ module demod_slice #(
     mbist_collar u_collar (
       .clk         (clk),
       .rst_n       (rst_n),
+      .test_enable (scan_en),
       .bist_en     (bist_en_q),
       .bist_read   (bist_read_q),
       .bist_write  (bist_write_q),

@@ -1,6 +1,7 @@
 module seg_sched (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic       ready,
   input  logic [1:0] segment_ready,
   input  logic [1:0] segment_field,
@@ -56,8 +57,6 @@ module seg_sched (
       run_start     <= 1'b0;
       run_field     <= 1'b0;
       run_gap       <= 1'b0;
-      run_mu_ff     <= '0;
-      run_mu_fb     <= '0;
       switch_start  <= 1'b0;
       segment_end   <= '0;
     end else if (!ready) begin
@@ -86,8 +85,6 @@ module seg_sched (
             if (pick == channel) begin
               state     <= RUN;
               run_start <= 1'b1;
-              run_mu_ff <= mu_ff[4*pick +: 4];
-              run_mu_fb <= mu_fb[4*pick +: 4];
             end else if (drained) begin
               state        <= SWITCH;
               switch_start <= 1'b1;
@@ -109,8 +106,6 @@ module seg_sched (
             state     <= RUN;
             channel   <= target;
             run_start <= 1'b1;
-            run_mu_ff <= mu_ff[4*target +: 4];
-            run_mu_fb <= mu_fb[4*target +: 4];
           end
         end
 
@@ -121,6 +116,31 @@ module seg_sched (
           end
         end
       endcase
+    end
+  end
+
+  // step sizes of the run, loaded with run_start
+  logic       step_load;
+  logic       step_clk;
+  logic       step_channel;
+
+  assign step_load    = ready & (((state == IDLE) & any_ready & (pick == channel)) | ((state == SWITCH) & switch_done));
+  assign step_channel = (state == SWITCH) ? target : pick;
+
+  clock_gate u_step_gate (
+    .clk        (clk),
+    .enable     (step_load),
+    .test_enable(test_enable),
+    .gated_clk  (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_mu_ff <= '0;
+      run_mu_fb <= '0;
+    end else begin
+      run_mu_ff <= mu_ff[4*step_channel +: 4];
+      run_mu_fb <= mu_fb[4*step_channel +: 4];
     end
   end
 

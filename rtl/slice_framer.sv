@@ -64,56 +64,109 @@ module slice_framer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       under_way     <= 1'b0;
-      count         <= '0;
-      slot          <= '0;
-      write_pointer <= '0;
-      segment_start <= '0;
       gap           <= 1'b1;
       current_field <= 1'b0;
       current_gap   <= 1'b0;
-    end else if (!ready) begin
-      under_way     <= 1'b0;
-      count         <= '0;
-      slot          <= '0;
-      write_pointer <= '0;
-      segment_start <= '0;
-      gap           <= 1'b1;
-    end else if (!enable) begin
+    end else if (!ready || !enable) begin
       under_way <= 1'b0;
       gap       <= 1'b1;
-      if (under_way)
-        write_pointer <= segment_start;
     end else if (start) begin
-      write_pointer <= start_pointer;
       if (lost) begin
         under_way <= 1'b0;
         gap       <= 1'b1;
       end else begin
         under_way     <= 1'b1;
-        segment_start <= start_pointer;
-        count         <= 10'd1;
-        slot          <= 3'd1;
         gap           <= 1'b0;
         current_field <= sample_field_sync;
         current_gap   <= gap | under_way;
       end
     end else if (continuing) begin
       if (lost) begin
-        under_way     <= 1'b0;
-        gap           <= 1'b1;
-        write_pointer <= segment_start;
-      end else begin
-        count <= count + 10'd1;
-        if (slot == 3'd5)
-          slot <= 3'd0;
-        else
-          slot <= slot + 3'd1;
-        if (word_done)
-          write_pointer <= write_pointer + 9'd1;
-        if (last)
-          under_way <= 1'b0;
+        under_way <= 1'b0;
+        gap       <= 1'b1;
+      end else if (last) begin
+        under_way <= 1'b0;
       end
     end
+  end
+
+  // sample count and slot, loaded with each placed sample
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = ~ready | place;
+
+  clock_gate u_count_gate (
+    .clk        (clk),
+    .enable     (count_load),
+    .test_enable(test_enable),
+    .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      slot  <= '0;
+    end else if (!ready) begin
+      count <= '0;
+      slot  <= '0;
+    end else if (start) begin
+      count <= 10'd1;
+      slot  <= 3'd1;
+    end else begin
+      count <= count + 10'd1;
+      slot  <= (slot == 3'd5) ? 3'd0 : slot + 3'd1;
+    end
+  end
+
+  // write pointer
+  // a dropped segment, by overflow or by the channel's enable falling, moves
+  // it back to the segment's start
+  logic pointer_load;
+  logic pointer_clk;
+
+  assign pointer_load = ~ready | (~enable & under_way) | start | (continuing & (lost | word_done));
+
+  clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     (pointer_load),
+    .test_enable(test_enable),
+    .gated_clk  (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n)
+      write_pointer <= '0;
+    else if (!ready)
+      write_pointer <= '0;
+    else if (start)
+      write_pointer <= start_pointer;
+    else if (word_done)
+      write_pointer <= write_pointer + 9'd1;
+    else
+      write_pointer <= segment_start;
+  end
+
+  // segment start, loaded through a gate once a segment
+  logic start_load;
+  logic start_clk;
+
+  assign start_load = ~ready | (start & ~lost);
+
+  clock_gate u_start_gate (
+    .clk        (clk),
+    .enable     (start_load),
+    .test_enable(test_enable),
+    .gated_clk  (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n)
+      segment_start <= '0;
+    else if (!ready)
+      segment_start <= '0;
+    else
+      segment_start <= start_pointer;
   end
 
   // complete segment waiting for a run

@@ -69,15 +69,32 @@ module slice_input (
   // next sample can overwrite slot 0 no earlier than the edge that writes it
   logic       late;
   logic [7:0] late_address;
+  logic       late_load;
+  logic       late_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      late         <= 1'b0;
+    if (!rst_n)
+      late <= 1'b0;
+    else
+      late <= word_done[0] & word_done[1];
+  end
+
+  // the address follows channel 1's write pointer, through a gate that opens
+  // only when the pointer has moved
+  assign late_load = word_address[1] != late_address;
+
+  clock_gate u_late_gate (
+    .clk        (clk),
+    .enable     (late_load),
+    .test_enable(test_enable),
+    .gated_clk  (late_clk)
+  );
+
+  always_ff @(posedge late_clk or negedge rst_n) begin
+    if (!rst_n)
       late_address <= '0;
-    end else begin
-      late         <= word_done[0] & word_done[1];
+    else
       late_address <= word_address[1];
-    end
   end
 
   // buffer ram port, writes first

@@ -46,29 +46,18 @@ module slice_reader (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel       <= 1'b0;
-      words_left    <= '0;
       in_flight     <= 1'b0;
       next_valid    <= 1'b0;
       current_valid <= 1'b0;
       slot          <= '0;
-      pointer[0]    <= '0;
-      pointer[1]    <= '0;
     end else if (!ready) begin
-      words_left    <= '0;
       in_flight     <= 1'b0;
       next_valid    <= 1'b0;
       current_valid <= 1'b0;
       slot          <= '0;
-      pointer[0]    <= '0;
-      pointer[1]    <= '0;
     end else begin
-      if (fetch) begin
-        channel    <= fetch_channel;
-        words_left <= 8'(SEGMENT_WORDS);
-      end else if (read_grant) begin
-        words_left       <= words_left - 8'd1;
-        pointer[channel] <= pointer[channel] + 9'd1;
-      end
+      if (fetch)
+        channel <= fetch_channel;
 
       in_flight <= read_grant;
 
@@ -86,6 +75,57 @@ module slice_reader (
         slot <= slot + 3'd1;
       end
     end
+  end
+
+  // words left in the segment
+  logic words_load;
+  logic words_clk;
+
+  assign words_load = ~ready | fetch | read_grant;
+
+  clock_gate u_words_gate (
+    .clk        (clk),
+    .enable     (words_load),
+    .test_enable(test_enable),
+    .gated_clk  (words_clk)
+  );
+
+  always_ff @(posedge words_clk or negedge rst_n) begin
+    if (!rst_n)
+      words_left <= '0;
+    else if (!ready)
+      words_left <= '0;
+    else if (fetch)
+      words_left <= 8'(SEGMENT_WORDS);
+    else
+      words_left <= words_left - 8'd1;
+  end
+
+  // read pointers, one gate each
+  for (genvar c = 0; c < 2; c++) begin : g_pointer
+    logic       pointer_load;
+    logic       pointer_clk;
+    logic [8:0] value;
+
+    assign pointer_load = ~ready | (~fetch & read_grant & (channel == 1'(c)));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (pointer_load),
+      .test_enable(test_enable),
+      .gated_clk  (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+      if (!rst_n)
+        value <= '0;
+      else if (!ready)
+        value <= '0;
+      else
+        value <= value + 9'd1;
+    end
+
+    assign pointer[c] = value;
   end
 
   // current word, loaded through a gate once every six samples

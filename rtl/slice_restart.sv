@@ -1,6 +1,7 @@
 module slice_restart (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic       bist_en,
   output logic       clear,
   output logic [8:0] clear_address,
@@ -28,14 +29,13 @@ module slice_restart (
   // enable falls, so the clear waits four to avoid losing its first words
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= GUARD;
-      guard         <= '0;
-      clear         <= 1'b0;
-      clear_address <= '0;
-      cleared       <= 1'b0;
-      restart       <= 1'b0;
-      copy_start    <= 1'b0;
-      ready         <= 1'b0;
+      state      <= GUARD;
+      guard      <= '0;
+      clear      <= 1'b0;
+      cleared    <= 1'b0;
+      restart    <= 1'b0;
+      copy_start <= 1'b0;
+      ready      <= 1'b0;
     end else if (bist_en) begin
       state      <= GUARD;
       guard      <= '0;
@@ -52,14 +52,12 @@ module slice_restart (
         GUARD: begin
           guard <= guard + 2'd1;
           if (guard == 2'd3) begin
-            state         <= CLEAR;
-            clear         <= 1'b1;
-            clear_address <= '0;
+            state <= CLEAR;
+            clear <= 1'b1;
           end
         end
 
         CLEAR: begin
-          clear_address <= clear_address + 9'd1;
           if (clear_address == 9'h1ff) begin
             state   <= RESTART;
             clear   <= 1'b0;
@@ -92,6 +90,28 @@ module slice_restart (
         end
       endcase
     end
+  end
+
+  // clear address, held by its gate outside the clear
+  logic clear_load;
+  logic clear_clk;
+
+  assign clear_load = ~bist_en & ((state == CLEAR) | ((state == GUARD) & (guard == 2'd3)));
+
+  clock_gate u_clear_gate (
+    .clk        (clk),
+    .enable     (clear_load),
+    .test_enable(test_enable),
+    .gated_clk  (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n)
+      clear_address <= '0;
+    else if (state == CLEAR)
+      clear_address <= clear_address + 9'd1;
+    else
+      clear_address <= '0;
   end
 
 endmodule

@@ -31,15 +31,34 @@ module sram_512x64 (
   // bist inputs registered beside the ram
   // one broadcast register per slice would otherwise drive the pins of all
   // five rams across the slice
+  logic bist_load;
+  logic bist_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bist_en_local <= 1'b0;
+    else
+      bist_en_local <= bist_en;
+  end
+
+  // command and address, through a gate that opens only when they change
+  assign bist_load = {bist_read, bist_write, bist_addr, bist_pattern} !=
+                     {bist_read_local, bist_write_local, bist_addr_local, bist_pattern_local};
+
+  clock_gate u_bist_gate (
+    .clk        (clk),
+    .enable     (bist_load),
+    .test_enable(test_enable),
+    .gated_clk  (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_en_local      <= 1'b0;
       bist_read_local    <= 1'b0;
       bist_write_local   <= 1'b0;
       bist_addr_local    <= '0;
       bist_pattern_local <= 1'b0;
     end else begin
-      bist_en_local      <= bist_en;
       bist_read_local    <= bist_read;
       bist_write_local   <= bist_write;
       bist_addr_local    <= bist_addr;
