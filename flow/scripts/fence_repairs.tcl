@@ -49,3 +49,55 @@ proc fence_repairs {} {
   }
   puts "fences: $joined repair cells joined the groups of their loads"
 }
+
+# RAM pins still over the slew limit
+# Setup repair can hand a few RAM inputs to a buffer far out in the logic
+# region, and the slew repair then leaves the long wire as it is. Each RAM's
+# share of such a net gets a buffer of its own beside its pins, in its group.
+proc ram_slew_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set over {}
+  foreach line [split $report "\n"] {
+    if { [regexp {^\s*(\S+)/(A_\S+)\s.*VIOLATED} $line -> inst_name pin_name] } {
+      dict set over "[string map {\\ {}} $inst_name]/$pin_name" 1
+    }
+  }
+
+  set count 0
+  foreach ram [$block getInsts] {
+    if { ![$ram isBlock] } {
+      continue
+    }
+    set group [$block findGroup "[regsub {\.[^.]*$} [$ram getName] {}]_cells"]
+    set nets {}
+    foreach iterm [$ram getITerms] {
+      if { [$iterm isInputSignal] && [dict exists $over "[$ram getName]/[[$iterm getMTerm] getName]"] } {
+        dict lappend nets [$iterm getNet] $iterm
+      }
+    }
+    dict for { net pins } $nets {
+      set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+      set x [expr { [::tcl::mathop::+ {*}$xs] / double([llength $xs]) }]
+      set pin_y [lindex [[lindex $pins 0] getAvgXY] 2]
+      set ram_box [$ram getBBox]
+      if { $pin_y - [$ram_box yMin] < [$ram_box yMax] - $pin_y } {
+        set y [expr { [$ram_box yMin] - ($::env(RAM_HALO) + 8.0) * $dbu }]
+      } else {
+        set y [expr { [$ram_box yMax] + ($::env(RAM_HALO) + 5.0) * $dbu }]
+      }
+      set name ram_slew_$count
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap pin $pins { sta::db_to_sta_pin $pin }] \
+        -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] -buffer_name $name -net_name $name]
+      if { $group ne "NULL" } {
+        $group addInst [sta::sta_to_db_inst $buffer]
+      }
+      incr count
+    }
+  }
+  puts "ram inputs over the slew limit: $count buffers beside their pins"
+}

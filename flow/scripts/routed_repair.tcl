@@ -47,6 +47,9 @@ foreach round {1 2 3} {
   # repairs
   global_route -start_incremental
   repair_design -slew_margin 20
+  if { $round == 3 } {
+    ram_slew_buffers
+  }
   if { $round < 3 } {
     repair_timing -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
   }

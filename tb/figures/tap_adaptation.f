@@ -1,4 +1,0 @@
-model/vsb_tx_pkg.sv
-model/demod_model_pkg.sv
-tb/demod_tb_pkg.sv
-tb/figures/tap_adaptation_tb.sv
