@@ -9,7 +9,11 @@ from a second reading of the plan. Findings DR-20 to DR-24 come from a reading
 of the signed-off design against the standard and the specification's limits.
 Findings DR-27 to DR-32 come from a reading of the rounded tap update of
 release 1.1, its RTL patch, the patch search and the first layouts of the ECO,
-by a reader who had no part in them.
+by a reader who had no part in them. Findings DR-33 to DR-37 come from a
+reading of the plan of release 1.2 (tap banks and clock gating), DR-38 to
+DR-44 from a reader who had no part in it and worked its cases through the
+sources of 1.1 before the RTL was written, and DR-45 to DR-47 from the first
+runs of the new RTL.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +184,78 @@ by a reader who had no part in them.
      - With rounding, every feedforward term is 0 at shifts 11 to 14 and at shift 10 but for a sample of -512 (term -1), and every feedback term is 0 at shifts 10 to 14. In 1.0 these shifts gave -1 for every negative operand. Shift 15 remains the only freeze that the register map names.
      - The specification gives the rounded terms at these shifts.
      - Unit bench ``tap_rounding`` (every sample and every shift).
+   * - DR-33
+     - serious
+     - The context chain of 1.1 crosses from ring position 1 to position 0 through the tap adder, which leaves a word unchanged only because the phase is 0 between runs. With banks whose adder input is chosen by a one-hot phase, that input is 0 at phase 0, so every restart would clear f[16] and every restore the incoming channel's taps.
+     - A chain word shifts only the read bank, by 64 bits with the chain input on top, and the pointer then moves on. The chain passes neither the adder nor the update's selection (specification, Tap banks).
+     - Unit benches ``tap_banks`` (reads and chain output against 1.1's tap file every cycle, taps after reset and after each restart chain) and ``dfe_core`` (f[16] after reset and restart, the 72 taps of each channel across a save and restore); the bench's switches and reset runs.
+   * - DR-34
+     - serious
+     - Gating every register on its load condition would freeze one-cycle pulses that a default assignment clears: ``segment_end`` would stay high while no segment is ready, so SEGMENTS would count every idle cycle, the context control's ``done`` would stay high for the next switch, and a collar's ``bist_en_last`` would miss the fall of ``bist_en``, so the next BIST run kept ``fail``.
+     - Only registers that hold their value while their load condition is false go behind gates, each with exactly that condition as its enable. Pulses, edge detectors and the restart's idle guard stay on the free clock (specification, Clock gating).
+     - The bench's idle gaps, switches and MBIST run (17 of 17); ``make reset-sim``; the unit benches.
+   * - DR-35
+     - serious
+     - A read register for the lanes adds about 18,000 um2 to the 527,031 um2 of the routed slice of 1.1, so placed cells would reach about 56.6% of the area that the RAMs leave, over the floorplan check's bound of 56%, and it keeps about 1.45 mW, since it takes every edge.
+     - The lanes read through a selection by the pointer.
+     - Placed area of the first placement and ``make floorplan-check``; sign-off ``power``.
+   * - DR-36
+     - minor
+     - The plan's power estimate counted the clock buffers under the ring gate wrongly, asked for RAM selects that 1.1 already asserts only on access, and set the top's goal 0.49 mW under four slices at their goal plus the top's own logic.
+     - Figures corrected, RAM selects left as they are, and the top's goal set to 113.0 mW (25.0 mW for its own logic, which draws 24.1 mW in 1.1).
+     - Sign-off ``power_mw`` goals at both levels.
+   * - DR-37
+     - minor
+     - Mutants as in 1.1 cannot be promised, since new sources give a new draw, and a draw can hold an equivalent mutant.
+     - Sign-off's bars hold, and every survivor is answered by a better test or shown to be equivalent.
+     - Sign-off ``mutants`` at both levels in the release run.
+   * - DR-38
+     - serious
+     - The update path had 0.05 ns to spare in the synthesis estimate of 1.1, and the plan puts a multiplexer (chain word or stepped tap) after the saturating adder on every bank input.
+     - The multiplexer stays after the adder, because moving it ahead would send the chain through the adder again (DR-33). The trial layout was judged before any change.
+     - Sign-off setup on the slice: +0.656 ns at the slow corner on the trial layout with all gates (run ``power_1_2``), and the release run.
+   * - DR-39
+     - serious
+     - The lanes read the taps through the pointer's fan-out and a four-way AND-OR, which the reader put at about 1.2 ns later than ``ring[0]``, close to the sample operand of the lane multipliers (+0.497 ns in 1.1).
+     - No change before a trial. The placement of the first netlist had +0.80 ns on the lane terms.
+     - Sign-off setup on ``terms`` and ``multiple``; run ``power_1_2``.
+   * - DR-40
+     - minor
+     - All 1,152 bank inputs sit on the shared next value, which moves on every update cycle. With the gated clock low the flops' master latches are open, so a resting bank still draws power at its data inputs (the reader estimated 1.2 mW).
+     - Tried: an AND of each bank input with its enable took the banks from 2.34 to 1.73 mW but added 0.49 mW in the gates and about 9,000 um2 of placed cells, and its first layout left 25 violations on TopMetal1 after detailed routing. Not kept.
+     - Run ``power_1_2`` (trials C and B).
+   * - DR-41
+     - serious
+     - The first gating of the slice's port registers (``mu_ff``, ``mu_fb`` and the BIST command) enabled each gate by comparing the ports with the held values, so an input path ended at a clock gate after a comparator, with about 0 ns left, for 0.14 mW.
+     - The port registers stay on the free clock.
+     - Sign-off timing of the input ports.
+   * - DR-42
+     - minor
+     - With four bank trees and the free-clock pointer, scan chains cross gated branches of one clock tree, and shift hold between them depends on their skew.
+     - Every gate's test enable is ``scan_en``, so shift clocks every flop; chains stay stitched by location on the one core clock, with no lock-up latch needed inside a tree.
+     - ``make scan-shift``; sign-off timing in shift and capture.
+   * - DR-43
+     - minor
+     - The rounding bench forced ``u_tap_file.ring``, which the banks remove.
+     - It forces the update operand (``update_group``) to 0 instead, and still covers every sample, reference and shift.
+     - Unit bench ``tap_rounding``.
+   * - DR-44
+     - minor
+     - A restart is taken only when the equalizer is not busy, and the restart block sends a single pulse, so a restart while busy would be lost. No path was found that allows it, as in 1.1.
+     - None.
+     - Unit bench ``dfe_core`` (taps after each restart).
+   * - DR-45
+     - serious
+     - The pointer first stood behind a gate of its own. The bench holds the core reset from time 0 without an edge, and a two-state simulator applies an asynchronous reset only at an edge, which a closed gate never gives, so the pointer stayed 0000 and seven of the 17 runs lost bytes. The banks themselves are written by the restart's chain, as the ring was.
+     - The pointer is on the free clock with an enable. Its four flops draw about 20 uW.
+     - The bench (17 of 17).
+   * - DR-46
+     - minor
+     - The ``dfe_core`` unit bench raised ``ctx_shift`` at a clock edge after a random wait, which the free-clock pointer and the gated banks took in different cycles.
+     - The bench drives 1 ns after the edge there too, as everywhere else.
+     - Unit bench ``dfe_core``.
+   * - DR-47
+     - note
+     - That an update cycle and a chain word never coincide is checked only by the unit benches, on their own stimulus. The locked bench does not check it on the slice's context control.
+     - None. The specification states the reason it holds.
+     - Unit benches ``tap_banks`` and ``dfe_core``.

@@ -11,15 +11,12 @@ in the specification and the interface description.
 Hand-off folder
 ---------------
 
-``make handoff`` builds build/handoff of release 1.1 from the layouts of the
-ECO (build/eco/layout), with the testbench and model of the patched sources
-(build/eco/src). It first makes whatever of ``eco-slice-views`` and
-``eco-top-views`` is out of date, and with it the layouts of 1.0 that the ECO
-starts from, so it runs from a clean checkout. ``HANDOFF_RELEASE=1.0`` builds
-build/handoff-1.0 from the layouts of 1.0 through ``slice-final``,
-``slice-views``, ``top-final`` and ``top-views``. ``HANDOFF_BUILD`` names
-another build to read as it stands, and
-that build is never rebuilt (``make handoff HANDOFF_BUILD=/path/to/build``).
+``make handoff`` builds build/handoff from the checkout's own layouts. It
+first makes whatever of ``slice-final``, ``slice-views``, ``top-final`` and
+``top-views`` is out of date, so it runs from a clean checkout. Releases 1.0
+and 1.1 are handed off from their release commits (README). ``HANDOFF_BUILD``
+names another build to read as it stands, and that build is never rebuilt
+(``make handoff HANDOFF_BUILD=/path/to/build``).
 Nothing in the folder is committed. ``manifest.txt`` lists every file with
 its corner or mode, the target that made it and its source, followed by the
 activity window and the power figures of the run. On the build of run
@@ -36,12 +33,11 @@ clone of run release_1_1 (run handoff_1_1).
      - checked by
    * - ``demod.gds``
      - 
-     - ``top-final``, with the routed slice merged into each instance, or for
-       1.1 ``eco-top``, which merges the slice of the ECO into the top of 1.0
+     - ``top-final``, with the routed slice merged into each instance
      - DRC and LVS of the top's sign-off
    * - ``demod_slice.gds``
      - 
-     - ``slice-final``, or ``eco-slice`` for 1.1
+     - ``slice-final``
      - DRC and LVS of the slice's sign-off
    * - ``demod_slice.lef``
      - 
@@ -80,14 +76,8 @@ clone of run release_1_1 (run handoff_1_1).
      - ``handoff-activity``
      - the power check below
 
-For release 1.1 the views and GDS of the slice come from ``eco-slice-views``
-and ``eco-slice``, those of the top from ``eco-top-views`` and ``eco-top``.
-The top's LEF, netlist and SPEF are those of 1.0, and its Liberty views are
-written again with the slice's new views.
-
-Both levels of both releases passed sign-off's release run (SIGNOFF PASS)
-with the project's own checks in run release_1_1 on commit 4755ce4, release
-1.1 through the configurations of the ECO. Sign-off reads the committed constraints
+Both levels of release 1.2 passed sign-off's release run (SIGNOFF PASS) with
+the project's own checks in run release_1_2. Sign-off reads the committed constraints
 of every mode, the final DEF and GDS of each level and the views of the
 routed slice. The project's own checks are described in Project
 checks.

@@ -3,7 +3,9 @@ Interface
 
 This is what is seen at the ports and registers of ``demod`` and of its
 slices. The function behind them is in the specification
-(doc/specification.rst).
+(doc/specification.rst). Releases 1.1 and 1.2 change no port, register,
+budget or concurrent case. The clock gates of 1.2 are internal to the slice,
+and their test enables are on ``scan_en`` like those of 1.1.
 
 Top ports
 ---------

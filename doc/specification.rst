@@ -21,7 +21,10 @@ Release 1.0 of the block is commit d282891. Both levels passed sign-off's
 release run on a clean checkout of it (runs/, run release_1_0). Release 1.1
 is commit 4755ce4, which passed the release run at both levels of both
 releases (run release_1_1). It changes one rule, the rounding of the tap
-update (Tap update); everything else below holds for both releases.
+update (Tap update). Release 1.2 keeps the function, ports and outline of
+1.1 and lowers the slice's power by clocking each tap group only when it is
+updated, and by gating other registers that hold their value most of the
+time (Tap banks and Clock gating). The rules below are those of 1.1 and 1.2.
 
 All arithmetic below is two's complement. ``a >>> s`` is an arithmetic shift
 right (rounding toward minus infinity). ``sat16`` clamps to [-32768, 32767].
@@ -177,9 +180,31 @@ taps a cycle) takes a round bit beside the shifted operand: 1 when the
 highest bit shifted out is 1 and either a lower bit shifted out is 1 or the
 operand is not negative, and 0 at shift 15. A step up adds the round bit and
 a step down subtracts it, as the adder's carry. The unit bench
-``tap_rounding`` of release 1.1 (eco/tests.patch) holds the steps of the tap
-file and the model's terms to this rule for every sample, reference and
-shift.
+``tap_rounding`` holds the steps of the tap file and the model's terms to
+this rule for every sample, reference and shift.
+
+Tap banks
+~~~~~~~~~
+
+The 72 taps form four groups of 18, one for each cycle of a symbol: group g
+holds the feedforward and feedback taps that the lanes read in the cycle
+after the one that updates them. In release 1.2 each group is a bank of 288
+flops behind a clock gate of its own, clocked only in the cycle that steps
+its group and in a context chain word. The lanes read the bank named by a
+one-hot pointer through an AND-OR selection, and the tap adders take the
+bank after it. The pointer moves on every update cycle and every chain word,
+and rests on group 3 between runs and after reset, so the lanes see the taps
+of release 1.1 in every cycle.
+
+A context chain word shifts the read bank down by 64 bits with the chain
+input on top, and the pointer then moves on. The other banks keep their
+contents, so the chain never passes the tap adders or the update's selection,
+and the words leave and enter in the order of 1.1. An update cycle and a
+chain word never coincide, since the context control shifts the chain only
+while the equalizer is idle and a restart is taken only when it is not busy.
+The unit benches ``tap_banks`` (the banks against 1.1's tap file, cycle by
+cycle) and ``dfe_core`` (f[16] after reset and restart, and the taps across
+a save and restore of both channels) check this.
 
 Reset state
 ~~~~~~~~~~~
@@ -700,3 +725,63 @@ flop, skew is at most 0.7 ns and insertion delay at most 5.1 ns. The RAM clock
 pins are scheduled 0.5 to 0.8 ns ahead of their flops, which helps the read
 paths (clock to data out is 6.4 to 6.7 ns at the slow corner) and the RAM
 inputs' hold time of about 1 ns.
+
+Clock gating
+~~~~~~~~~~~~
+
+A flop that takes every edge draws about 5 uW at the workload whether its
+data moves or not, and about 1.1 to 1.6 uW behind a gate that is mostly
+closed. Every register that holds its value while its load condition is
+false stands behind a clock gate (``clock_gate``, an ``sg13g2_slgcp_1`` whose
+test enable is ``scan_en``) where its share of power justifies one. The
+enable is exactly the register's load condition. Where a register was
+reloaded every cycle, the enable is "the input differs from the value held",
+which leaves its contents as before. Release 1.2 adds the gates below to
+those of 1.1 (equalizer sample, reference, lane and multiple registers, the
+trellis decoder, byte packing, the deinterleaver, the framers' slots and the
+RAMs' read data).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - enable
+   * - ``dfe_tap_file``
+     - four tap banks of 288 flops
+     - the bank's update cycle or a chain word at the read bank
+   * - ``dfe_core``
+     - ``mu_ff``, ``mu_fb``; ``update_symbol``; ``dfe_training``; soft
+       output value and flags
+     - run start; start or symbol boundary; start or decision; decision
+   * - ``sram_512x64`` (five)
+     - BIST command, address and pattern
+     - the wrapper's BIST inputs differ from the held copies
+   * - ``mbist_collar`` (five)
+     - read and pattern stages, ``fail``
+     - a stage would change, BIST start, or a mismatch
+   * - ``slice_framer`` (two)
+     - count and slot, write pointer, segment start
+     - their load conditions in the framer
+   * - ``slice_reader``
+     - word count, each channel's pointer
+     - their load conditions in the reader
+   * - ``seg_sched``
+     - the run's step sizes
+     - a run is picked or a switch ends
+   * - ``ctx_ctrl``
+     - ``elapsed``, ``switch_cycles``
+     - switch start or counting
+   * - ``slice_restart``
+     - clear address
+     - RAM clear under way
+   * - ``slice_input``
+     - late address
+     - channel 1's write address moved
+
+Pulses that a default assignment clears (``segment_end``, ``run_start``,
+``done``, ``run_done``, ``soft_valid``), edge detectors (each collar's
+``bist_en_last`` and the RAM wrappers' BIST enable stages) and the restart's
+idle guard stay on the free clock. Behind a closed gate such a flop would
+hold a pulse high or miss an edge. The slice's port registers also stay on
+it, so that every input path still ends at a flop.

@@ -66,3 +66,9 @@ release_df019f6,2026-12-23,df019f6,demod_slice,signoff,,,,,,,,"Release run stopp
 release_1_1,2026-12-23,4755ce4,demod_slice,signoff,0.344,0.00,0.075,2473,0,527031,25588,"Release 1.1, make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 from a clean clone: demod_slice_eco SIGNOFF PASS, frozen 4 of 4, goals 4 of 4, record 18 of 18, mutants 27 of 30 and 19 of 20; 1.0 passed too, its DEFs byte for byte those of release_1_0; ECO DEF as in eco_1_1 (MD5 7a8b8a80)"
 release_1_1,2026-12-23,4755ce4,demod,signoff,0.998,0.00,0.103,,0,326028,12001,"Same run: demod_eco SIGNOFF PASS, levels PASS, record 19 of 19, 127.45 mW; every own check of both releases passes; 4,321 s for the whole make signoff"
 handoff_1_1,2026-12-23,4755ce4,demod,final,,,,,,,,"make handoff of release 1.1 in the clone of release_1_1: bench PASS on both routed netlists of 1.1 (0 byte errors), power of one segment period 25.67 mW slice and 126.65 mW top, 97.4% and 98.4% of pins annotated; 6.1 min"
+power_banks,2026-12-23,64426d1+,demod_slice,signoff,0.631,0.00,0.080,,0,,,"Release 1.2, tap banks alone on a trial layout (signoff --only power and --only slack): 22.669 mW against 25.85 in 1.1; tap file flops 5.80 to 2.34 mW, clock buffers 4.31 to 3.65 mW, other logic 5.56 to 6.58 mW (the selections); 513,247 um2 movable at placement, lane terms +0.80 ns there"
+power_isolation_tree,2026-12-23,64426d1+,demod_slice,signoff,0.645,0.00,0.069,,0,,,"Trial: each bank's inputs ANDed with its enable, the equalizer's control registers gated, and no sg13g2_buf_16 in the tree: 22.723 mW; the banks fell to 1.73 mW but the AND gates added 0.49 mW and 9,000 um2, and the tree grew from 798 to 955 buffers at 3.96 mW. Not kept"
+power_gates_isolation,2026-12-23,64426d1+,demod_slice,route,,,,,25,,,"Trial: every new gate with the bank input ANDs: 541,190 um2 after the tree, detailed routing left 14 spacing and 8 short violations on TopMetal1 at the channel RAMs' read data and stopped at extraction. Not kept"
+power_gates,2026-12-23,64426d1+,demod_slice,signoff,0.656,0.00,0.066,,0,,,"Tap banks without the input ANDs and every new gate, stock tree: 20.841 mW (clock buffers 3.06 mW, flops 7.35 mW); clocks pass. Kept as commits b1b5876 and 0578cec"
+record_1_2,2026-12-23,3152a6d,demod_slice,signoff,0.656,0.00,0.066,,0,554435,28590,"Sources of the release commit, signoff run --record of the slice: SIGNOFF PASS outside a release (mutants 27 of 30 and 20 of 20 with the BIST fault bench), electrical 37 of 37 after the RAM slew buffer, 20.841 mW; floorplan check 55.4% of 964,303 um2"
+record_1_2,2026-12-23,3152a6d,demod,signoff,0.991,0.00,0.117,,,326959,12001,"Same build, top laid out again with the new slice views, signoff run --record without drc and mutants: 28 checks pass, 107.49 mW with four slices (24.12 mW in the top's own logic); flat timing setup +0.509, fast hold +0.060, insertion 3.596, skew 0.567 ns"

@@ -4,9 +4,13 @@
 
 <img src="doc/images/demod_routed.png" width="480" alt="routed top: four slices in a row under the band of top logic">
 
-This is release 1.1 of the block, commit 4755ce4, signed off in run `release_1_1`: a clean checkout of that commit passed `make signoff SIGNOFF_FLAGS=--release` with SIGNOFF PASS at all four configurations and every own check of both releases. It differs from release 1.0 in one rule: the tap update rounds its two terms to nearest (specification, Tap update). The change was made as a functional ECO on the routed slice of 1.0 (run `eco_1_1`). The patches in `eco/` are applied to a copy of the sources, a scripted stage patches the routed slice of 1.0 in place, and the top keeps its netlist, floorplan, grid and routing, with the new slice merged into its GDS. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It builds 1.0, then the ECO, and signs off all four configurations, `signoff/demod_slice.toml` and `signoff/demod.toml` for 1.0 and `signoff/demod_slice_eco.toml` and `signoff/demod_eco.toml` for 1.1, with the own checks on the routed netlists of both releases.
+This is release 1.2 of the block. It keeps the function, ports, outline and every target of release 1.1 and takes power out of the slice: each of the equalizer's four tap groups stands in a bank of its own, clocked only in the cycle that updates it and in a context chain word, and 252 other flops that hold their value most of the time stand behind clock gates (specification, Tap banks and Clock gating). The slice's workload power falls from 25.85 to 20.84 mW. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It lays out both levels to GDS, signs off `signoff/demod_slice.toml` and `signoff/demod.toml`, and runs the project's own checks on the routed netlists.
 
-Release 1.0 is commit d282891, signed off in run `release_1_0`. Its RTL, model, testbench, constraints and flow scripts are unchanged in this checkout, so `make slice-final top-final` rebuilds its databases byte for byte, and `make handoff HANDOFF_RELEASE=1.0` hands it off. A clean checkout of d282891 builds 1.0 alone.
+| release | commit | release run | built by | change |
+|---|---|---|---|---|
+| 1.2 | this checkout's release commit | `release_1_2` | `make signoff SIGNOFF_FLAGS=--release`, `make handoff` | tap banks and clock gating, power 20.84 mW a slice |
+| 1.1 | 4755ce4 | `release_1_1` | the same commands in a clean checkout of 4755ce4; `make handoff` there hands off 1.1 | tap update rounded to nearest, made as a functional ECO on the layouts of 1.0 |
+| 1.0 | d282891 | `release_1_0` | the same commands in a clean checkout of d282891 | first release |
 
 ## Targets
 
