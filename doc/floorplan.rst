@@ -75,6 +75,13 @@ against the planned 17,000. On the frozen RTL the routed slice holds
 outline stands as derived. The top's band holds its logic at 57.1% at
 placement.
 
+Release 1.2 keeps the outline. Its tap banks add a read and an update
+selection of 288 bits each, so the placed slice holds 55.4% of the area left
+for cells (floorplan check, run record_1_2), within the bound of 56%, and the
+routed slice 554,435 um2 of cells. An AND of every bank input with its
+enable would have added about 9,000 um2 more and was not kept (run
+power_1_2).
+
 Strips and channels
 ~~~~~~~~~~~~~~~~~~~
 
@@ -338,7 +345,12 @@ Slice
 The tree of ``core_clk`` is built behind the placement with leaves of at
 most eight pins, the library's fanout limit, and clock gates on the
 equalizer datapath, the trellis decoder, the deinterleaver and the read data
-of each RAM. The RAM clock pins are taken off the net while the tree is built
+of each RAM. Release 1.2 adds a gate for each of the four tap banks and 30
+for registers that hold most of the time (specification, Clock gating), 71
+in all, and the tree builder keeps its own choice of buffer sizes. In 1.2 it
+uses 833 buffers, 86 of them ``sg13g2_buf_16``, which draw 3.06 mW at the
+workload against 4.31 mW in 1.1. A tree without ``sg13g2_buf_16`` needed 955
+buffers and drew more (run power_1_2). The RAM clock pins are taken off the net while the tree is built
 (flow/scripts/ram_clock_detach.tcl), since the tree builder would otherwise
 clock them with the flops.
 

@@ -22,7 +22,8 @@ its corner or mode, the target that made it and its source, followed by the
 activity window and the power figures of the run. On the build of run
 release_29990f2 the whole target took 8.6 minutes, 6.9 of them in the
 activity run (run handoff_release). For 1.1 it took 6.1 minutes in the
-clone of run release_1_1 (run handoff_1_1).
+clone of run release_1_1 (run handoff_1_1), and for 1.2 10.8 minutes in the
+clone of run release_1_2 (run handoff_1_2).
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +77,11 @@ clone of run release_1_1 (run handoff_1_1).
      - ``handoff-activity``
      - the power check below
 
-Both levels of release 1.2 passed sign-off's release run (SIGNOFF PASS) with
-the project's own checks in run release_1_2. Sign-off reads the committed constraints
+In sign-off's release run of release 1.2 (run release_1_2, commit b99eecc)
+both levels passed every check and the project's own checks, except the
+slice's mutant bar, which the locked testbench misses (25 of 30 against 85%),
+and the top's ``levels`` check, which follows the slice's verdict. The item
+stands open with its cause in signoff/pending and the README. Sign-off reads the committed constraints
 of every mode, the final DEF and GDS of each level and the views of the
 routed slice. The project's own checks are described in Project
 checks.
@@ -171,22 +175,26 @@ Sign-off's IR runs feed the six taps of each net as ideal sources.
      - VSS
      - run
    * - both levels at 1.25 times the workload's power, worst slice cell,
-       release 1.1
+       release 1.2
+     - 3.01 mV (0.25%)
+     - 2.52 mV (0.21%)
+     - hot_spots on the build of release_1_2
+   * - margin to 24 mV, release 1.2
+     - 20.99 mV
+     - 21.48 mV
+     - the same
+   * - the same, release 1.1
      - 3.90 mV (0.32%)
      - 3.29 mV (0.27%)
      - hot_spots on the build of release_1_1
-   * - margin to 24 mV, release 1.1
-     - 20.10 mV
-     - 20.71 mV
-     - the same
    * - the same, release 1.0
      - 3.77 mV (0.31%)
      - 3.26 mV (0.27%)
      - hot_spots on the build of release_29990f2, as combined in the
        floorplan description
 
-At the sign-off power of 127.45 mW of release 1.1 the block draws
-106 mA from 1.2 V, and 133 mA at 1.25 times.
+At the sign-off power of 107.49 mW of release 1.2 the block draws
+90 mA from 1.2 V, and 112 mA at 1.25 times (106 mA and 133 mA in 1.1).
 
 Power-virus activity
 ~~~~~~~~~~~~~~~~~~~~
@@ -232,6 +240,14 @@ below 95% of the cell pins annotated.
      - demod_slice
      - demod
      - run
+   * - sign-off power of 1.2, each level on its own workload run
+     - 20.84 mW
+     - 107.49 mW, each slice at its own run's power
+     - release_1_2
+   * - both routed netlists of 1.2, one segment period (the folder's files)
+     - 20.17 mW
+     - 104.72 mW, slices 20.17 to 20.21 mW
+     - handoff_1_2
    * - sign-off power of 1.1, each level on its own workload run
      - 25.85 mW
      - 127.45 mW, each slice at its own run's power
@@ -257,7 +273,10 @@ below 95% of the cell pins annotated.
      - 98.3%
      - handoff_release
 
-Run handoff_1_1 is ``make handoff`` of release 1.1 in the clone of run
+Run handoff_1_2 is ``make handoff`` in the clone of run release_1_2, in
+which the bench passed the whole workload on the routed netlists of 1.2 with
+0 byte errors, with 97.9% and 98.5% of the cell pins annotated. Run
+handoff_1_1 is ``make handoff`` of release 1.1 in the clone of run
 release_1_1, in which the bench passed the whole workload on the routed
 netlists of 1.1 with 0 byte errors. Run handoff_release is
 ``make handoff`` in the clone of run

@@ -85,6 +85,14 @@ from 0.26 to 0.81 mW), whose outputs change in every update cycle as
 flops (89.8%) behind a clock gate in 1.1 and 4,126 of 4,291 (96.2%) in 1.2.
 The 1.1 figure includes the ring, whose gate was open in 65% of the cycles.
 
+.. image:: ../doc/images/power_demod_slice.png
+   :width: 240
+   :alt: power density of the slice at the workload in 20 um bins
+
+The picture (``make hot-spots`` in the clone of run release_1_2) shows the
+power density in 20 um bins. The worst bin draws 213 mW/mm2, 19.9 times the
+average, 71% of it in the clock tree beside ``u_ibuf_ram``.
+
 By unit
 -------
 

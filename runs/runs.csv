@@ -72,3 +72,7 @@ power_gates_isolation,2026-12-23,64426d1+,demod_slice,route,,,,,25,,,"Trial: eve
 power_gates,2026-12-23,64426d1+,demod_slice,signoff,0.656,0.00,0.066,,0,,,"Tap banks without the input ANDs and every new gate, stock tree: 20.841 mW (clock buffers 3.06 mW, flops 7.35 mW); clocks pass. Kept as commits b1b5876 and 0578cec"
 record_1_2,2026-12-23,3152a6d,demod_slice,signoff,0.656,0.00,0.066,,0,554435,28590,"Sources of the release commit, signoff run --record of the slice: SIGNOFF PASS outside a release (mutants 27 of 30 and 20 of 20 with the BIST fault bench), electrical 37 of 37 after the RAM slew buffer, 20.841 mW; floorplan check 55.4% of 964,303 um2"
 record_1_2,2026-12-23,3152a6d,demod,signoff,0.991,0.00,0.117,,,326959,12001,"Same build, top laid out again with the new slice views, signoff run --record without drc and mutants: 28 checks pass, 107.49 mW with four slices (24.12 mW in the top's own logic); flat timing setup +0.509, fast hold +0.060, insertion 3.596, skew 0.567 ns"
+release_1_2,2026-12-23,b99eecc,demod_slice,signoff,0.656,0.00,0.066,,0,554435,28590,"Release 1.2, make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 from a clean clone: demod_slice SIGNOFF FAIL on mutants alone (25 of 30 with the locked testbench, listed in signoff/pending), record 18 of 18, 20.841 mW; DEF the same byte for byte as record_1_2"
+release_1_2,2026-12-23,b99eecc,demod,signoff,0.991,0.00,0.117,,0,326959,12001,"Same run: demod SIGNOFF FAIL on levels alone (the slice's verdict), goals 5 of 5, record 19 of 19, mutants 27 of 30 and 18 of 20, 107.49 mW; every own check passes (antennas 0 markers, floorplan 55.4% and 57.1%, flat setup +0.509, fast hold +0.060, skew 0.567 ns); 2,404 s, exit 2"
+hot_spots_1_2,2026-12-23,b99eecc,demod,final,,,,,,,,"make hot-spots and make ir-maps in the clone of release_1_2: combined drop at 1.25 times 3.008 mV VDD (0.251%) and 2.520 mV VSS; current density at most 0.331 of the limit; slice power density worst bin 213 mW/mm2 (19.9 times the average, clock tree 71%)"
+handoff_1_2,2026-12-23,b99eecc,demod,final,,,,,,,,"make handoff in the clone of release_1_2: bench PASS on both routed netlists (0 byte errors), one segment period 20.17 mW slice and 104.72 mW top, 97.9% and 98.5% of pins annotated; 10.8 minutes"

@@ -4,11 +4,11 @@
 
 <img src="doc/images/demod_routed.png" width="480" alt="routed top: four slices in a row under the band of top logic">
 
-This is release 1.2 of the block. It keeps the function, ports, outline and every target of release 1.1 and takes power out of the slice: each of the equalizer's four tap groups stands in a bank of its own, clocked only in the cycle that updates it and in a context chain word, and 252 other flops that hold their value most of the time stand behind clock gates (specification, Tap banks and Clock gating). The slice's workload power falls from 25.85 to 20.84 mW. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It lays out both levels to GDS, signs off `signoff/demod_slice.toml` and `signoff/demod.toml`, and runs the project's own checks on the routed netlists.
+This is release 1.2 of the block, commit b99eecc. It keeps the function, ports and outline of release 1.1, meets its targets but the slice's mutant bar at a release, and takes power out of the slice: each of the equalizer's four tap groups stands in a bank of its own, clocked only in the cycle that updates it and in a context chain word, and 252 other flops that hold their value most of the time stand behind clock gates (specification, Tap banks and Clock gating). The slice's workload power falls from 25.85 to 20.84 mW. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It lays out both levels to GDS, signs off `signoff/demod_slice.toml` and `signoff/demod.toml`, and runs the project's own checks on the routed netlists. In run `release_1_2` every check of both levels passed but the slice's mutants, whose draw caught 25 of 30 with the locked testbench against a bar of 85%, and the top's `levels` check, which follows the slice's verdict. That item stands open in `signoff/pending` with its cause (Closed and open).
 
 | release | commit | release run | built by | change |
 |---|---|---|---|---|
-| 1.2 | this checkout's release commit | `release_1_2` | `make signoff SIGNOFF_FLAGS=--release`, `make handoff` | tap banks and clock gating, power 20.84 mW a slice |
+| 1.2 | b99eecc | `release_1_2` | `make signoff SIGNOFF_FLAGS=--release`, `make handoff` | tap banks and clock gating, power 20.84 mW a slice |
 | 1.1 | 4755ce4 | `release_1_1` | the same commands in a clean checkout of 4755ce4; `make handoff` there hands off 1.1 | tap update rounded to nearest, made as a functional ECO on the layouts of 1.0 |
 | 1.0 | d282891 | `release_1_0` | the same commands in a clean checkout of d282891 | first release |
 
@@ -16,40 +16,61 @@ This is release 1.2 of the block. It keeps the function, ports, outline and ever
 
 Figures name the run and commit that gave them. Runs are listed in `runs/runs.csv`, and the main sign-off figures in `runs/signoff.csv`.
 
-| target | specification | release 1.1 | release 1.0 | run |
+| target | specification | release 1.2 | release 1.1 | release 1.0 |
 |---|---|---|---|---|
-| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +0.344 ns slice, +0.998 ns top, extracted | +0.805 ns slice, +0.998 ns top | `release_1_1`, `release_1_0` |
-| hold, both corners, every mode | met | +0.075 ns slice, +0.103 ns top; +0.073 ns flat across both levels | +0.074 ns slice, +0.103 ns top; +0.073 ns flat | `release_1_1`, `release_1_0` |
-| fabric clock, scan clock | 10.0 ns, 40.0 ns | met in every mode at both corners | met | `release_1_1`, `release_1_0` |
-| throughput, every channel | at least 10,762 ksymbol/s | 10,793 ksymbol/s with inputs at that rate and no overflow | 10,793 ksymbol/s | bench `workload` |
-| context switch | at most 100 cycles | 77 cycles | 77 cycles | bench `workload` |
-| core clock tree, top input to slice flops | skew 0.7 ns, insertion 5.1 ns | skew 0.320 ns, insertion 2.999 ns (slow corner) | skew 0.320 ns, insertion 2.998 ns | flat timing |
-| static IR drop, both levels at a slice cell | 2% (24 mV) at 1.25 times the power-virus power | 3.90 mV (0.32%) VDD, 3.29 mV VSS, of which the slice 1.68 mV and the top's worst joint 2.22 mV | 3.77 mV VDD, 3.26 mV VSS | `hot_spots` on the build of `release_1_1` |
-| grid current density | the PDK's DC limits | at most 0.29 of the limit (a cell's Metal1 supply pin) | 0.29 | `hot_spots` on the build of `release_1_1` |
-| antennas, the kit's deck made stricter | no marker | 0 markers in both GDS files | 0 markers | own check |
-| power of the workload (power virus) | | slice 25.85 mW, top 127.45 mW with the four slices | slice 25.46 mW, top 125.89 mW | `release_1_1`, `release_1_0` |
-| ECO of the slice | cells moved at most 2%, nets rerouted at most 5% unless the change needs more | 4,014 cells added, 2,972 removed, 26 resized, 27 moved (0.09%); 8,419 nets rerouted (28.4%, the change alone rewires 13%) | | sign-off goals in `release_1_1`, run `eco_1_1` |
-| cells, slice | 17,000 planned, 34,000 ceiling | 25,588 cells from synthesis of the patched RTL | 25,291 | `release_1_1` |
-| cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,001 cells from synthesis | 12,001 | `release_1_1` |
-| outline | 2:1, fixed at RTL freeze | die 4,147.20 x 2,062.62 um (8.554 mm2, 2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | the same | sign-off goals `die_area_um2` |
-| testbench | passes, with mutants and coverage | 12 of 12 runs pass; mutants 27 of 30 and 19 of 20 in the slice, 28 of 30 and 18 of 20 in the top; 99.5% of lines, 97.7% to 98.0% of branches | 12 of 12; 27 of 30 and 19 of 20, 28 of 30 and 18 of 20 | `release_1_1`, `release_1_0` |
-| tap update | rounded to nearest, ties away from zero | held at every sample, reference and shift in the tap file and the model; fails on the 1.0 rule | floor rounding | unit bench `tap_rounding` (`make eco-unit`, `make eco-unit-frozen`) |
-| training sequence, trellis interleave | the standard's | PN511 held to the standard's first 28 symbols, period and ones; interleave held to six figures of the rule | the same | unit benches `pn511`, `trellis_order` (`make unit`) |
+| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +0.656 ns slice, +0.991 ns top, extracted | +0.344 ns slice, +0.998 ns top | +0.805 ns slice, +0.998 ns top |
+| hold, both corners, every mode | met | +0.066 ns slice, +0.117 ns top; +0.060 ns flat across both levels | +0.075 ns, +0.103 ns; +0.073 ns flat | +0.074 ns, +0.103 ns; +0.073 ns flat |
+| fabric clock, scan clock | 10.0 ns, 40.0 ns | met in every mode at both corners | met | met |
+| throughput, every channel | at least 10,762 ksymbol/s | 10,793 ksymbol/s with inputs at that rate and no overflow | 10,793 ksymbol/s | 10,793 ksymbol/s |
+| context switch | at most 100 cycles | 77 cycles | 77 cycles | 77 cycles |
+| core clock tree, top input to slice flops | skew 0.7 ns, insertion 5.1 ns | skew 0.567 ns, insertion 3.596 ns (slow corner) | 0.320 ns, 2.999 ns | 0.320 ns, 2.998 ns |
+| static IR drop, both levels at a slice cell | 2% (24 mV) at 1.25 times the power-virus power | 3.01 mV (0.25%) VDD, 2.52 mV VSS, the slice's worst and the top's worst joint added | 3.90 mV (0.32%) VDD, 3.29 mV VSS | 3.77 mV VDD, 3.26 mV VSS |
+| grid current density | the PDK's DC limits | at most 0.33 of the limit (a cell's Metal1 supply pin) | 0.29 | 0.29 |
+| antennas, the kit's deck made stricter | no marker | 0 markers in both GDS files | 0 markers | 0 markers |
+| power of the workload (power virus) | slice at most 22.0 mW, top with its slices at most 113.0 mW (goals of release 1.2) | slice 20.84 mW, top 107.49 mW with the four slices (24.12 mW in its own logic) | 25.85 mW, 127.45 mW | 25.46 mW, 125.89 mW |
+| cells, slice | 17,000 planned, 34,000 ceiling | 28,590 cells from synthesis | 25,588 | 25,291 |
+| cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,001 cells from synthesis | 12,001 | 12,001 |
+| placed cells in the slice | 53% of the area that the RAMs leave, within 3 points | 55.4% | | 53.1% routed |
+| outline | 2:1, fixed at RTL freeze | die 4,147.20 x 2,062.62 um (8.554 mm2, 2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | the same | the same |
+| testbench | passes, with mutants and coverage at sign-off's bars | 12 of 12 runs pass; mutants with the testbench alone 25 of 30 (under the bar of 85%) and 19 of 20 in the slice, 27 of 30 and 18 of 20 in the top; with the BIST fault bench 27 of 30 and 20 of 20 in the slice | 12 of 12; 27 of 30 and 19 of 20, 28 of 30 and 18 of 20 | the same as 1.1 |
+| tap update | rounded to nearest, ties away from zero | held at every sample, reference and shift in the tap file and the model | the same | floor rounding |
+| training sequence, trellis interleave | the standard's | PN511 held to the standard's first 28 symbols, period and ones; interleave held to six figures of the rule | the same | the same |
 
-The slice is 49% over its planned size, because the tap file, lanes and context chain of the equalizer alone take about 15,000 cells. It is neither padded nor cut, and the outline is derived from the real size in the floorplan description.
+Release 1.2's figures come from run `release_1_2`, the IR drop and current density from `hot_spots_1_2` on its build. Release 1.1's come from `release_1_1`, 1.0's from `release_1_0`.
+
+### Power of the slice
+
+Sums of sign-off's per-instance power table of the workload run (run record `power_1_2`, `scripts/power_table.py`).
+
+| class | 1.1 mW | 1.2 mW |
+|---|---|---|
+| flops | 12.03 | 7.35 |
+| clock gates | 0.09 | 0.16 |
+| clock buffers | 4.31 | 3.06 |
+| other logic | 5.56 | 6.44 |
+| RAMs | 3.83 | 3.83 |
+| total | 25.83 | 20.84 |
+
+<img src="doc/images/power_demod_slice.png" width="240" alt="power density of the slice at the workload, 20 um bins, the logic region west of the RAM strips">
+
+The tap file's flops fell from 5.80 to 2.31 mW. The read and update selections of the banks add about 0.9 mW of logic. 96.2% of the slice's flops stand behind a clock gate, against 89.8% in 1.1.
+
+The slice is 68% over its planned size, because the tap file, lanes, selections and context chain of the equalizer alone take about 17,000 cells. It is neither padded nor cut, and the outline is derived from the real size in the floorplan description.
 
 ## Closed and open
 
-Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32).
+Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32). Release 1.2 closes the slice's power: 20.84 mW against the goal of 22.0 mW, and 107.49 mW for the top with its slices against 113.0 mW (run `power_1_2`, design review DR-33 to DR-47).
 
 | open item | best figure | cause |
 |---|---|---|
 | the interleave against the standard's printed table | the rule agrees with an open implementation of the standard's transmitter over 12 segments | the printed table was not at hand |
 | PN511 beyond its first 28 symbols | first 28 symbols, period 511 and 256 ones agree | the rest of the printed sequence was not at hand |
 | port budgets between the levels | met at each level's own sign-off | flat timing judges paths between registers only |
-| nets rerouted by the ECO | 8,419 of 29,613 (28.4%), goal raised to 30% | the change rewires 13% of the nets itself, and the router rerouted neighbours in the tap file's column, which no run tried to hold |
-| the top's frozen table | ports and netlist held by sign-off against 1.0's netlist, placement, pins and outline by the own check `eco-top-kept` (the DEF byte for byte) | sign-off takes a start equal to the final layout for an error, and the ECO leaves the top's DEF as it was |
-| slice size | 25,291 cells against 17,000 planned | the equalizer's tap file and lanes |
+| slice size | 28,590 cells against 17,000 planned | the equalizer's tap file, lanes and the banks' selections |
+| mutants of the slice at a release | 25 of 30 (83.3%) with the locked testbench, 27 of 30 with the BIST fault bench | the locked testbench cannot put a fault into a RAM, and sign-off counts the extra bench only outside a release; survivor 6 is equivalent, 8 and 20 change nothing the interface constrains (`signoff/pending`, testbench description) |
+| update cycle and chain word never together | checked by the unit benches `tap_banks` and `dfe_core` on their own stimulus | the locked testbench does not check it on the slice's context control (design review DR-47) |
+| the kit's extra DRC rules on the top of 1.2 | not run | a release of over 10,000 cells leaves them out, and the development run of the top was stopped before its DRC to save time; the slice's passed them in run `record_1_2` |
+| clock skew, top input to slice flops | 0.567 ns against 0.7 ns | within the limit; 0.320 ns in 1.1. The cause was not traced. The slice's tree now has 71 gates against 40, and the top was laid out again on the new slice's views |
 
 <img src="doc/images/demod_slice_routed.png" width="240" alt="routed slice: RAM strips to the east, logic between them and in the west column">
 
@@ -66,15 +87,12 @@ The checkout builds with the installed tools alone. `tools/README.rst` names the
 | `make floorplan-check` | both levels placed and held to the floorplan and scan rules |
 | `make early` | sign-off's constraint checks on the placed slice and the synthesized top |
 | `make scan-shift`, `make reset-sim`, `make flat-timing` | the project's own checks |
-| `make signoff` | both levels of 1.0 to GDS, then the ECO of 1.1, sign-off of all four configurations and the own checks on the routed netlists of both releases (scan shift, reset simulation, flat timing, floorplan check, stricter antennas, grid current density, the top's joint voltages, and for 1.1 the top's DEF kept) |
-| `make slice-views`, `make top-views` | hand-off views of 1.0: LEF abstract, Liberty for each corner, netlist, SDC and SPEF |
-| `make eco-sources` | the sources of 1.1, the patches of `eco/` applied to a copy in `build/eco/src` |
-| `make eco-synth`, `make eco-equiv` | synthesis of the patched slice, and its proof against the patched RTL |
-| `make eco-slice`, `make eco` | the ECO of the routed slice (patch, proof, placement, routing, repair, fill, GDS), then the views of both levels of 1.1 and the top's merged GDS |
-| `make eco-unit`, `make eco-bench`, `make eco-unit-frozen`, `make eco-adaptation` | the unit benches and testbench runs of 1.1, the rounding bench on 1.0's sources (it must fail), the model's adaptation under both rules |
-| `make eco-images` | pictures of the slice after the ECO and of the ECO's cells |
-| `make handoff` | the hand-off folder of 1.1 (`HANDOFF_RELEASE=1.0` for 1.0): both levels' GDS (the top with its slices merged), LEF, Liberty at slow, typical and fast, netlists, SPEF at both corners, a flat SDC for each mode, and the power-virus activity (integration notes) |
-| `make unit` | the unit benches, among them `pn511` and `trellis_order` |
+| `make signoff` | both levels to GDS, sign-off of both configurations and the own checks on the routed netlists (scan shift, reset simulation, flat timing, floorplan check, stricter antennas, grid current density, the top's joint voltages) |
+| `make slice-views`, `make top-views` | hand-off views: LEF abstract, Liberty for each corner, netlist, SDC and SPEF |
+| `make eco-sources` | for a functional ECO, the patches of `eco/` applied to a copy in `build/eco/src` (the main line holds none) |
+| `make eco-synth`, `make eco-equiv`, `make eco-slice`, `make eco` | synthesis of the patched slice and its proof, the ECO of the routed slice and the views of both levels, as release 1.1 was made |
+| `make handoff` | the hand-off folder of the checkout's release: both levels' GDS (the top with its slices merged), LEF, Liberty at slow, typical and fast, netlists, SPEF at both corners, a flat SDC for each mode, and the power-virus activity (integration notes) |
+| `make unit` | the unit benches, among them `pn511`, `trellis_order`, `tap_rounding` and `tap_banks` |
 | `make antenna-strict`, `make hot-spots`, `make ir-maps` | the stricter antenna deck, the hot-spot figures, the IR maps |
 | `make layout-images-routed` | pictures of both routed levels |
 | `make ci` | the integration set, as `.ci/run` calls it |
@@ -88,14 +106,13 @@ The test command is `make ci`. It prints a closing line `N passed, N failed` and
 | `doc/` | specification, interface, design review, floorplan and integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact reference model and the stimulus transmitter |
-| `tb/` | self-checking testbench of `demod`, and unit benches in `tb/unit/` |
+| `tb/` | self-checking testbench of `demod`, the BIST fault bench, and unit benches in `tb/unit/` |
 | `checks/` | the project's own checks: scan shift, reset simulation, flat timing, stricter antennas |
-| `scripts/` | floorplan check, hot-spot figures, grid current density, joint voltages, IR maps |
+| `scripts/` | floorplan check, hot-spot figures, grid current density, joint voltages, IR maps, sums of the power table, gated flops, the ECO's patch search |
 | `handoff/` | the hand-off's activity run and flat constraints |
 | `tests/cases/` | faulty inputs of the own checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | layout configuration and scripts |
-| `eco/` | the RTL, model and test patches of release 1.1 |
-| `signoff/` | sign-off configurations of both releases, locked limits and open items |
+| `signoff/` | sign-off configurations of both levels, locked limits and open items |
 | `runs/` | table and records of the runs |
 | `tools/` | settings and scripts of the team's tools |
