@@ -50,6 +50,13 @@ module dfe_tap_file #(
       pointer <= pointer_next;
   end
 
+  // A chain word in an update cycle would load the chain into the stepped
+  // bank and lose the update, so the context control must keep them apart.
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!(update && chain_shift))
+        else $error("tap update and chain word in the same cycle");
+
   // read and update selection
   always_comb begin
     read_group   = '0;
