@@ -50,13 +50,31 @@ proc fence_repairs {} {
   puts "fences: $joined repair cells joined the groups of their loads"
 }
 
+# buffer beside a RAM's pins
+# It drives the given input pins of one RAM from the middle of their span,
+# just outside the RAM's halo on the edge that holds them.
+proc ram_pin_buffer { ram pins name } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+  set x [expr { [::tcl::mathop::+ {*}$xs] / double([llength $xs]) }]
+  set pin_y [lindex [[lindex $pins 0] getAvgXY] 2]
+  set ram_box [$ram getBBox]
+  if { $pin_y - [$ram_box yMin] < [$ram_box yMax] - $pin_y } {
+    set y [expr { [$ram_box yMin] - ($::env(RAM_HALO) + 8.0) * $dbu }]
+  } else {
+    set y [expr { [$ram_box yMax] + ($::env(RAM_HALO) + 5.0) * $dbu }]
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap pin $pins { sta::db_to_sta_pin $pin }] \
+    -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] -buffer_name $name -net_name $name]
+  return [sta::sta_to_db_inst $buffer]
+}
+
 # RAM pins still over the slew limit
 # Setup repair can hand a few RAM inputs to a buffer far out in the logic
 # region, and the slew repair then leaves the long wire as it is. Each RAM's
 # share of such a net gets a buffer of its own beside its pins, in its group.
 proc ram_slew_buffers {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
 
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -81,20 +99,9 @@ proc ram_slew_buffers {} {
       }
     }
     dict for { net pins } $nets {
-      set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
-      set x [expr { [::tcl::mathop::+ {*}$xs] / double([llength $xs]) }]
-      set pin_y [lindex [[lindex $pins 0] getAvgXY] 2]
-      set ram_box [$ram getBBox]
-      if { $pin_y - [$ram_box yMin] < [$ram_box yMax] - $pin_y } {
-        set y [expr { [$ram_box yMin] - ($::env(RAM_HALO) + 8.0) * $dbu }]
-      } else {
-        set y [expr { [$ram_box yMax] + ($::env(RAM_HALO) + 5.0) * $dbu }]
-      }
-      set name ram_slew_$count
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap pin $pins { sta::db_to_sta_pin $pin }] \
-        -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] -buffer_name $name -net_name $name]
+      set buffer [ram_pin_buffer $ram $pins ram_slew_$count]
       if { $group ne "NULL" } {
-        $group addInst [sta::sta_to_db_inst $buffer]
+        $group addInst $buffer
       }
       incr count
     }

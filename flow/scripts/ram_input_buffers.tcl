@@ -4,8 +4,9 @@
 # belongs to no fence, is moved back out of the channel. Each RAM in an
 # exclusive fence therefore gets a buffer of its own for its share of such a
 # net, beside its pins and in its fence.
+source $::env(FLOW_SCRIPTS)/fence_repairs.tcl
+
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 set fences {}
 foreach group [$block getGroups] {
@@ -44,19 +45,8 @@ foreach net [$block getNets] {
     if { ![dict exists $fences $ram] } {
       continue
     }
-    set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
-    set x [expr { [::tcl::mathop::+ {*}$xs] / double([llength $xs]) }]
-    set pin_y [lindex [[lindex $pins 0] getAvgXY] 2]
-    set ram_box [$ram getBBox]
-    if { $pin_y - [$ram_box yMin] < [$ram_box yMax] - $pin_y } {
-      set y [expr { [$ram_box yMin] - ($::env(RAM_HALO) + 8.0) * $dbu }]
-    } else {
-      set y [expr { [$ram_box yMax] + ($::env(RAM_HALO) + 5.0) * $dbu }]
-    }
-    set name ram_input_$count
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap pin $pins { sta::db_to_sta_pin $pin }] \
-      -location [list [expr { $x / $dbu }] [expr { $y / $dbu }]] -buffer_name $name -net_name $name]
-    [dict get $fences $ram] addInst [sta::sta_to_db_inst $buffer]
+    set buffer [ram_pin_buffer $ram $pins ram_input_$count]
+    [dict get $fences $ram] addInst $buffer
     incr count
   }
 }
