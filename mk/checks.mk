@@ -25,7 +25,7 @@ count_flops = grep -cE '^\s*sg13g2_s?df' $(1)
 # a simulation passes on exit 0 and its pass line, with no fail line
 check_log = { grep -q '^$(2) PASS$$' $(1) && ! grep -q '^$(2) FAIL' $(1); }
 
-.PHONY: scan-shift scan-shift-demod_slice scan-shift-demod reset-sim flat-timing flat-estimate
+.PHONY: scan-shift scan-shift-demod_slice scan-shift-demod reset-sim flat-timing flat-estimate clock-paths
 
 # scan shift
 scan-shift: $(addprefix scan-shift-,$(or $(LEVEL),demod_slice demod))
@@ -139,6 +139,20 @@ flat-timing: $(if $(filter $(FLAT_ESTIMATE)/%,$(flat_spefs)),flat-estimate)
 	@failed=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(mode),$(corner)))) \
 	test $$failed -eq 0
+
+# clock paths of the routed levels
+# the slow corner's arrival at every slice flop, part by part, for the skew
+CLOCK_PATHS_OUT := $(CHECKS_OUT)/clock_paths
+
+clock-paths:
+	@mkdir -p $(CLOCK_PATHS_OUT)
+	@FLAT_SDC=constraints/demod_func.sdc FLAT_LIBS="$(flat_libs_slow)" \
+	FLAT_TOP_NETLIST=$(TOP_VIEWS_DIR)/demod.v FLAT_SLICE_NETLIST=$(SLICE_VIEWS_DIR)/demod_slice.v \
+	FLAT_TOP_SPEF=$(TOP_VIEWS_DIR)/demod_slow.spef FLAT_SLICE_SPEF=$(SLICE_VIEWS_DIR)/demod_slice_slow.spef \
+	CLOCK_PATHS_TABLE=$(CLOCK_PATHS_OUT)/flops.tsv \
+	  timeout $(CHECK_PNR_SECONDS) $(PNR_EXE) $(CHECK_PNR_OPTIONS) checks/clock_paths.tcl >$(CLOCK_PATHS_OUT)/clock_paths.log 2>&1 \
+	  || { tail -5 $(CLOCK_PATHS_OUT)/clock_paths.log; exit 1; }
+	@grep -E '^clock paths: [0-9]' $(CLOCK_PATHS_OUT)/clock_paths.log
 
 # placement estimates of each level's parasitics
 flat-estimate:
