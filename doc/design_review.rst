@@ -257,5 +257,5 @@ runs of the new RTL.
    * - DR-47
      - note
      - That an update cycle and a chain word never coincide is checked only by the unit benches, on their own stimulus. The testbench does not check it on the slice's context control.
-     - An immediate assertion in ``dfe_tap_file`` fails any cycle out of reset with both ``update`` and ``chain_shift`` high. It holds in every instance of the tap file, so every run of the testbench checks it on the slices' own context control. Synthesis ignores it, and the slice's and the top's netlists are byte for byte those of 1.2.
-     - Every run of the testbench, and the unit benches ``tap_banks`` and ``dfe_core``. With the scheduler made to start a run without waiting for the end of the context switch (a copy of ``seg_sched`` under build/), the workload run stopped at 83,334 ns with the assertion's message from ``u_slice0.u_dfe.u_tap_file``.
+     - An immediate assertion in ``dfe_tap_file`` fails any cycle with both ``update`` and ``chain_shift`` high, from the first reset on. The flag that holds off the check until then is read only by the assertion, so gate-level runs from an arbitrary start do not trip it before the slice's reset has acted. It holds in every instance of the tap file, so every run of the testbench checks it on the slices' own context control. Synthesis ignores it, and the slice's and the top's netlists are byte for byte those of 1.2.
+     - Every run of the testbench, and the unit benches ``tap_banks`` and ``dfe_core``. With the scheduler made to start a run without waiting for the end of the context switch (a copy of ``seg_sched`` under build/), the workload run stopped at 83,334 ns with the assertion's message from ``u_slice0.u_dfe.u_tap_file``. Sign-off's gate-level simulation of both levels passes 24 of 24 runs with it.

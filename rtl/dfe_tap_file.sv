@@ -52,8 +52,14 @@ module dfe_tap_file #(
 
   // A chain word in an update cycle would load the chain into the stepped
   // bank and lose the update, so the context control must keep them apart.
+  // The check starts with the first reset, since the state before it is
+  // arbitrary. Only the assertion reads reset_seen, and synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk)
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (!(update && chain_shift))
         else $error("tap update and chain word in the same cycle");
 
