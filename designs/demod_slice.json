@@ -52,6 +52,7 @@
       "model/vsb_tx_pkg.sv",
       "model/demod_model_pkg.sv",
       "tb/demod_tb_pkg.sv",
+      "tb/ram_model.sv",
       "tb/demod_tb.sv"
     ],
     "inc": [],
@@ -62,14 +63,14 @@
     "plusargs": [
       "+test=workload",
       "+test=multipath",
-      "+test=registers",
+      "+test=registers,first_access",
       "+test=mbist",
+      "+test=mbist_faults",
       "+test=backpressure",
       "+test=input_overflow",
       "+test=partner",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=first_access",
       "+test=early_sync",
       "+test=bist_drain"
     ]

@@ -11,6 +11,8 @@ BENCH_DESIGN ?= design.json
 BENCH_FILES := $(shell cat $(BENCH_LIST))
 BENCH_CELLS := $(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(KIT_DIR)/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+# read as libraries, so that the bench's RAM model (tb/ram_model.sv) stands
+# in for the kit's wrapper of the macro
 BENCH_RAMS := $(SRAM_MODEL_CORE) $(SRAM_MODEL)
 BENCH_BIN := $(BENCH_OUT)/verilator/Vdemod_tb
 
@@ -25,7 +27,7 @@ $(BENCH_BIN): $(TOP_FILES) $(BENCH_FILES) $(BENCH_LIST)
 	@mkdir -p $(BENCH_OUT)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -j $(BENCH_THREADS) +define+FUNCTIONAL --top-module demod_tb -Mdir $(BENCH_OUT)/verilator \
-	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RAMS) $(TOP_FILES) -f $(BENCH_LIST) \
+	  $(addprefix -v ,$(BENCH_CELLS) $(BENCH_RAMS)) $(TOP_FILES) -f $(BENCH_LIST) \
 	  >$(BENCH_OUT)/verilator.log 2>&1 || { tail -20 $(BENCH_OUT)/verilator.log; exit 1; }
 
 # every run, one at a time, with its wall time
@@ -56,7 +58,7 @@ bench-run: $(BENCH_BIN)
 bench-sim:
 	@mkdir -p $(BENCH_OUT)/sim
 	$(SIM) --threads $(BENCH_THREADS) --top demod_tb --seed $(SEED) +define+FUNCTIONAL \
-	  $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_RAMS) $(TOP_FILES) -f tb/demod_tb.f \
+	  $(addprefix -v ,$(BENCH_CELLS) $(BENCH_RAMS)) $(TOP_FILES) -f tb/demod_tb.f \
 	  +test=$(TEST) +seed=$(SEED) +period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(BENCH_OUT)/sim/$(TEST).log
 	@test "$$(grep -v '^- ' $(BENCH_OUT)/sim/$(TEST).log | tail -1)" = "BENCH PASS"
 

@@ -2,7 +2,7 @@ include tools/handoff.mk
 
 # the release that the checkout builds; releases 1.0 and 1.1 are handed off
 # from their own release commits (README)
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 1.2.1
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/h_handoff
 
@@ -140,10 +140,12 @@ $(HANDOFF_WORK)/cells.v: $(CELL_LIB_TYP)
 	$(HANDOFF_YOSYS) -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" >$(HANDOFF_WORK)/cells.log 2>&1 \
 	  || { cat $(HANDOFF_WORK)/cells.log; exit 1; }
 
-# both routed netlists, the slice's in each of the four instances
+# both routed netlists, the slice's in each of the four instances; the RAM
+# models are read as libraries, so that a bench's own model of the macro
+# (tb/ram_model.sv) stands in for the kit's wrapper
 handoff_netlists = $(HANDOFF_SLICE)/views/demod_slice.v $(HANDOFF_TOP)/views/demod.v
 handoff_sim = timeout $(HANDOFF_SIM_SECONDS) $(SIM) $(CHECK_SIM_OPTIONS) $(CHECK_NETLIST_OPTIONS) \
-	$(HANDOFF_WORK)/cells.v handoff/clock_gates.v $(CHECK_RAMS) $(handoff_netlists) \
+	$(HANDOFF_WORK)/cells.v handoff/clock_gates.v $(addprefix -v ,$(CHECK_RAMS)) $(handoff_netlists) \
 	$(handoff_bench) handoff/activity_tb.sv --top activity_tb \
 	+test=workload +seed=$(HANDOFF_SEED) +period_ns=$(BENCH_PERIOD_NS) +activity_skip=$(HANDOFF_ACTIVITY_SKIP)
 handoff_sim_inputs = $(HANDOFF_WORK)/cells.v handoff/clock_gates.v handoff/activity_tb.sv $(handoff_bench) \

@@ -10,12 +10,6 @@ synth = "build/synth/demod/synth.v"
 def = "build/layout/demod/final.def"
 gds = "build/layout/demod/final.gds"
 
-# bist against stuck ram bits
-[[extra_bench]]
-top = "mbist_fault_tb"
-files = ["tb/mbist_fault_tb.sv"]
-plusargs = ["+fault=0", "+fault=1", "+fault=2", "+fault=3"]
-
 # views of the routed slice
 [[macro]]
 name = "demod_slice"
