@@ -13,17 +13,18 @@ Hand-off folder
 
 ``make handoff`` builds build/handoff from the checkout's own layouts. It
 first makes whatever of ``slice-final``, ``slice-views``, ``top-final`` and
-``top-views`` is out of date, so it runs from a clean checkout. Releases 1.0
-and 1.1 are handed off from their release commits (README). ``HANDOFF_BUILD``
-names another build to read as it stands, and that build is never rebuilt
-(``make handoff HANDOFF_BUILD=/path/to/build``).
-Nothing in the folder is committed. ``manifest.txt`` lists every file with
-its corner or mode, the target that made it and its source, followed by the
-activity window and the power figures of the run. On the build of run
-release_29990f2 the whole target took 8.6 minutes, 6.9 of them in the
-activity run (run handoff_release). For 1.1 it took 6.1 minutes in the
-clone of run release_1_1 (run handoff_1_1), and for 1.2 10.8 minutes in the
-clone of run release_1_2 (run handoff_1_2).
+``top-views`` is out of date, so it runs from a clean checkout. Releases 1.0,
+1.1 and 1.2 are handed off from their release commits (README).
+``HANDOFF_BUILD`` names another build to read as it stands, and that build is
+never rebuilt (``make handoff HANDOFF_BUILD=/path/to/build``). Nothing in the
+folder is committed. ``manifest.txt`` lists every file with its corner or
+mode, the target that made it and its source, followed by the activity window
+and the power figures of the run. On the build of run release_29990f2 the
+whole target took 8.6 minutes, 6.9 of them in the activity run (run
+handoff_release). For 1.1 it took 6.1 minutes in the clone of run release_1_1
+(run handoff_1_1), and for 1.2 10.8 minutes in the clone of run release_1_2
+(run handoff_1_2), and for 1.2.1 11.6 minutes in the clone of run
+release_1_2_1 (run handoff_1_2_1).
 
 .. list-table::
    :header-rows: 1
@@ -77,14 +78,17 @@ clone of run release_1_2 (run handoff_1_2).
      - ``handoff-activity``
      - the power check below
 
-In sign-off's release run of release 1.2 (run release_1_2, commit b99eecc)
-both levels passed every check and the project's own checks, except the
-slice's mutant bar, which the locked testbench misses (25 of 30 against 85%),
-and the top's ``levels`` check, which follows the slice's verdict. The item
-stands open with its cause in signoff/pending and the README. Sign-off reads the committed constraints
-of every mode, the final DEF and GDS of each level and the views of the
-routed slice. The project's own checks are described in Project
-checks.
+In sign-off's release run of release 1.2.1 (run release_1_2_1, commit 9a15f84)
+both levels passed every check (SIGNOFF PASS) and every own check, with
+``signoff/pending`` empty. Release 1.2.1 keeps the layouts of release 1.2 byte
+for byte, so every view, constraint and figure of these notes holds for both;
+what changed is the testbench, which now has a run with stuck bits on RAM
+outputs, and an assertion in the tap file that synthesis ignores. In the
+release run of 1.2 (run release_1_2, commit b99eecc) the slice had missed its
+mutant bar with the testbench of that release (25 of 30 against 85%), and the
+top's ``levels`` check followed that verdict. Sign-off reads the committed
+constraints of every mode, the final DEF and GDS of each level and the views
+of the routed slice. The project's own checks are described in Project checks.
 
 Each hand-off SDC is written by the layout tool in a session of its own. The
 session reads the level's final DEF with the slow Liberty views, reads the
@@ -200,17 +204,21 @@ Power-virus activity
 ~~~~~~~~~~~~~~~~~~~~
 
 ``demod.saif`` and ``demod_slice.saif`` carry the toggle counts of the
-testbench's workload run (``+test=workload``, seed 1, ``core_clk`` at
-8.51 ns), the run that sign-off takes for power, made on both routed
-netlists together. The top's netlist runs with the slice's netlist in all
-four instances, the kit's cells are modelled from their Liberty functions
-(the two clock gates from their statetables, in handoff/clock_gates.v), and
-the RAMs use the kit's functional model. The testbench and the reference
+testbench's workload run (``+test=workload``, seed 1, ``core_clk`` at 8.51
+ns), the run that sign-off takes for power, made on both routed netlists
+together. The top's netlist runs with the slice's netlist in all four
+instances, the kit's cells are modelled from their Liberty functions (the two
+clock gates from their statetables, in handoff/clock_gates.v), and the RAMs
+use the kit's functional model. From release 1.2.1 the testbench carries its
+own model of the RAM macro, the kit's core model behind masks of stuck bits;
+the workload sets no fault, so the masks are clear and each RAM's output is
+the kit's bit for bit. The kit's RAM files are read as libraries, so that the
+bench's model stands in for the kit's wrapper. The testbench and the reference
 model are read from the checkout that holds the build (``HANDOFF_SOURCE``),
-since a bench of another commit drives other symbols and expects other
-bytes. The testbench is wrapped by handoff/activity_tb.sv, which finds the
-workload's window and ends the run with it, and the simulator counts the
-activity from a time that a first run without counting has found.
+since a bench of another commit drives other symbols and expects other bytes.
+The testbench is wrapped by handoff/activity_tb.sv, which finds the workload's
+window and ends the run with it, and the simulator counts the activity from a
+time that a first run without counting has found.
 
 The window opens when the first channel source starts, at 6,209.3 ns
 (``core_clk`` cycle 730), and closes at 526,875.4 ns, when every channel's
@@ -240,6 +248,10 @@ below 95% of the cell pins annotated.
      - demod_slice
      - demod
      - run
+   * - both routed netlists of 1.2.1, one segment period (the folder's files)
+     - 20.17 mW
+     - 104.72 mW, slices 20.17 to 20.21 mW
+     - handoff_1_2_1
    * - sign-off power of 1.2, each level on its own workload run
      - 20.84 mW
      - 107.49 mW, each slice at its own run's power
@@ -273,7 +285,12 @@ below 95% of the cell pins annotated.
      - 98.3%
      - handoff_release
 
-Run handoff_1_2 is ``make handoff`` in the clone of run release_1_2, in
+Run handoff_1_2_1 is ``make handoff`` in the clone of run release_1_2_1,
+with the testbench of 1.2.1 and its RAM model: the bench passed the whole
+workload on the routed netlists with 0 byte errors, the power equals that of
+handoff_1_2, and 99.1% and 99.5% of the cell pins were annotated, against
+97.9% and 98.5% there, a difference whose cause was not traced. Run
+handoff_1_2 is ``make handoff`` in the clone of run release_1_2, in
 which the bench passed the whole workload on the routed netlists of 1.2 with
 0 byte errors, with 97.9% and 98.5% of the cell pins annotated. Run
 handoff_1_1 is ``make handoff`` of release 1.1 in the clone of run

@@ -1,6 +1,6 @@
 include tools/handoff.mk
 
-# the release that the checkout builds; releases 1.0 and 1.1 are handed off
+# the release that the checkout builds; releases 1.0, 1.1 and 1.2 are handed off
 # from their own release commits (README)
 HANDOFF_RELEASE ?= 1.2.1
 HANDOFF_DIR ?= build/handoff

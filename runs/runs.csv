@@ -76,3 +76,12 @@ release_1_2,2026-12-23,b99eecc,demod_slice,signoff,0.656,0.00,0.066,,0,554435,28
 release_1_2,2026-12-23,b99eecc,demod,signoff,0.991,0.00,0.117,,0,326959,12001,"Same run: demod SIGNOFF FAIL on levels alone (the slice's verdict), goals 5 of 5, record 19 of 19, mutants 27 of 30 and 18 of 20, 107.49 mW; every own check passes (antennas 0 markers, floorplan 55.4% and 57.1%, flat setup +0.509, fast hold +0.060, skew 0.567 ns); 2,404 s, exit 2"
 hot_spots_1_2,2026-12-23,b99eecc,demod,final,,,,,,,,"make hot-spots and make ir-maps in the clone of release_1_2: combined drop at 1.25 times 3.008 mV VDD (0.251%) and 2.520 mV VSS; current density at most 0.331 of the limit; slice power density worst bin 213 mW/mm2 (19.9 times the average, clock tree 71%)"
 handoff_1_2,2026-12-23,b99eecc,demod,final,,,,,,,,"make handoff in the clone of release_1_2: bench PASS on both routed netlists (0 byte errors), one segment period 20.17 mW slice and 104.72 mW top, 97.9% and 98.5% of pins annotated; 10.8 minutes"
+release_1_2_1,2026-12-23,9a15f84,demod_slice,signoff,0.656,0.00,0.066,,0,554435,28590,"Release 1.2.1, make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=14 from a clean clone: SIGNOFF PASS, 29 checks; mutants 27 of 30 and 20 of 20 with the testbench alone (mbist_faults run), record 18 of 18, 20.841 mW; DEF d2cd9b05... as release 1.2"
+release_1_2_1,2026-12-23,9a15f84,demod,signoff,0.991,0.00,0.117,,0,326959,12001,"Same run: SIGNOFF PASS, 30 checks, levels and goals pass, mutants 27 of 30 and 18 of 20, 107.49 mW; every own check passes (antennas 0 markers, floorplan 55.4% and 57.1%, flat setup +0.509, fast hold +0.060, skew 0.567 ns); DEF 544e2ea6... as release 1.2; 6,105 s on a shared machine, exit 0"
+hot_spots_1_2_1,2026-12-23,9a15f84,demod,final,,,,,,,,"make hot-spots, make ir-maps and make layout-images-routed in the clone of release_1_2_1: combined drop at 1.25 times 3.008 mV VDD and 2.520 mV VSS, current density at most 0.331 of the limit, as hot_spots_1_2; the committed pictures rebuilt byte for byte"
+equiv_final_1_2_1,2026-12-23,9a15f84,demod_slice,final,,,,,,,,"make equiv-netlist on the routed slice netlist of the clone of release_1_2_1: EQUIVALENT (exit 0), registers free, scan_en at 0, 43 s; covers the 219 of 14368 points that sign-off's rtl check left to random cycles"
+mutants_1_2_1,2026-12-23,9a15f84+,demod_slice,signoff,,,,,,,,"signoff run -j 6 signoff/demod_slice.toml --only lock,design,bench,mutants,coverage on the sources of 9a15f84 before its commit: 27 of 30 and 20 of 20 with no extra bench, coverage 99.728% lines, 98.152% branches; bench notes 79 s for all runs on the loaded machine; 11.4 minutes"
+mutants_1_2_1,2026-12-23,9a15f84+,demod,signoff,,,,,,,,"The same for signoff/demod.toml: 27 of 30 and 18 of 20, coverage 99.648% and 97.841%; 27.6 minutes beside the release run"
+drc_extra_slice_1_2_1,2026-12-23,9a15f84,demod_slice,signoff,,,,,,,,"signoff run -j 3 signoff/demod_slice.toml --only drc with the extra rules: stopped by hand after 50 minutes, before any verdict, to free memory for the release run (2 GB left); the slice's extra rules stand on record_1_2, the same DEF"
+handoff_1_2_1,2026-12-23,9a15f84,demod,final,,,,,,,,"make handoff in the clone of release_1_2_1, with the bench's RAM model: bench PASS on both routed netlists (0 byte errors), one segment period 20.17 mW slice and 104.72 mW top as handoff_1_2; 99.1% and 99.5% of pins annotated against 97.9% and 98.5% there, a difference not traced; 11.6 minutes"
+ci_1_2_1,2026-12-23,9a15f84,demod,place,,,,,,,,".ci/run in a clean clone with an empty home folder: 8 passed, 0 failed (ci-function with the new testbench, place, equiv, early checks, floorplan, unit benches), 22.7 minutes beside the top's extra DRC run"

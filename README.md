@@ -4,11 +4,12 @@
 
 <img src="doc/images/demod_routed.png" width="480" alt="routed top: four slices in a row under the band of top logic">
 
-This is release 1.2 of the block, commit b99eecc. It keeps the function, ports and outline of release 1.1, meets its targets but the slice's mutant bar at a release, and takes power out of the slice: each of the equalizer's four tap groups stands in a bank of its own, clocked only in the cycle that updates it and in a context chain word, and 252 other flops that hold their value most of the time stand behind clock gates (specification, Tap banks and Clock gating). The slice's workload power falls from 25.85 to 20.84 mW. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It lays out both levels to GDS, signs off `signoff/demod_slice.toml` and `signoff/demod.toml`, and runs the project's own checks on the routed netlists. In run `release_1_2` every check of both levels passed but the slice's mutants, whose draw caught 25 of 30 with the locked testbench against a bar of 85%, and the top's `levels` check, which follows the slice's verdict. That item stands open in `signoff/pending` with its cause (Closed and open).
+This is release 1.2.1 of the block, commit 9a15f84: release 1.2 signed off at its release bars on the same layouts. Its final DEFs are byte for byte those of release 1.2 (MD5 d2cd9b05a33b2688e41f379763832fcf slice, 544e2ea65de365defdb4f8a8f1267bfb top), and the RTL and flow give the same netlists and layouts. What changed is verification: the testbench puts stuck bits into the RAMs through the RAM's simulation model and has memory BIST name the failing RAMs (the testbench's run `mbist_faults`), so the slice's mutant draw reaches its bar with the testbench alone; an assertion in the tap file holds the update cycle and the context chain word apart in every run (design review DR-47), and the flat clock skew of 1.2 is traced to its cause (run record `flat_skew_1_2`). Release 1.2 keeps the function, ports and outline of release 1.1 and takes power out of the slice: each of the equalizer's four tap groups stands in a bank of its own, clocked only in the cycle that updates it and in a context chain word, and 252 other flops that hold their value most of the time stand behind clock gates (specification, Tap banks and Clock gating). The slice's workload power falls from 25.85 to 20.84 mW. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It lays out both levels to GDS, signs off `signoff/demod_slice.toml` and `signoff/demod.toml`, and runs the project's own checks on the routed netlists. In run `release_1_2_1` both levels passed every check (SIGNOFF PASS) and every own check, with `signoff/pending` empty, and the final DEFs were those of 1.2.
 
 | release | commit | release run | built by | change |
 |---|---|---|---|---|
-| 1.2 | b99eecc | `release_1_2` | `make signoff SIGNOFF_FLAGS=--release`, `make handoff` | tap banks and clock gating, power 20.84 mW a slice |
+| 1.2.1 | 9a15f84 | `release_1_2_1` | `make signoff SIGNOFF_FLAGS=--release`, `make handoff` | release 1.2 signed off at its release bars: RAM faults in the testbench, the DR-47 assertion, the skew traced; layouts of 1.2 byte for byte |
+| 1.2 | b99eecc | `release_1_2` | the same commands in a clean checkout of b99eecc; `make handoff` there hands off 1.2 | tap banks and clock gating, power 20.84 mW a slice |
 | 1.1 | 4755ce4 | `release_1_1` | the same commands in a clean checkout of 4755ce4; `make handoff` there hands off 1.1 | tap update rounded to nearest, made as a functional ECO on the layouts of 1.0 |
 | 1.0 | d282891 | `release_1_0` | the same commands in a clean checkout of d282891 | first release |
 
@@ -16,7 +17,7 @@ This is release 1.2 of the block, commit b99eecc. It keeps the function, ports a
 
 Figures name the run and commit that gave them. Runs are listed in `runs/runs.csv`, and the main sign-off figures in `runs/signoff.csv`.
 
-| target | specification | release 1.2 | release 1.1 | release 1.0 |
+| target | specification | release 1.2.1, on the layouts of 1.2 | release 1.1 | release 1.0 |
 |---|---|---|---|---|
 | core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +0.656 ns slice, +0.991 ns top, extracted | +0.344 ns slice, +0.998 ns top | +0.805 ns slice, +0.998 ns top |
 | hold, both corners, every mode | met | +0.066 ns slice, +0.117 ns top; +0.060 ns flat across both levels | +0.075 ns, +0.103 ns; +0.073 ns flat | +0.074 ns, +0.103 ns; +0.073 ns flat |
@@ -32,11 +33,11 @@ Figures name the run and commit that gave them. Runs are listed in `runs/runs.cs
 | cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,001 cells from synthesis | 12,001 | 12,001 |
 | placed cells in the slice | 53% of the area that the RAMs leave, within 3 points | 55.4% | | 53.1% routed |
 | outline | 2:1, fixed at RTL freeze | die 4,147.20 x 2,062.62 um (8.554 mm2, 2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | the same | the same |
-| testbench | passes, with mutants and coverage at sign-off's bars | 12 of 12 runs pass; mutants with the testbench alone 25 of 30 (under the bar of 85%) and 19 of 20 in the slice, 27 of 30 and 18 of 20 in the top; with the BIST fault bench 27 of 30 and 20 of 20 in the slice | 12 of 12; 27 of 30 and 19 of 20, 28 of 30 and 18 of 20 | the same as 1.1 |
+| testbench | passes, with mutants and coverage at sign-off's bars | 12 of 12 runs pass; mutants with the testbench alone 27 of 30 and 20 of 20 in the slice, 27 of 30 and 18 of 20 in the top (release 1.2: 25 of 30 and 19 of 20 in the slice, under the bar of 85%) | 12 of 12; 27 of 30 and 19 of 20, 28 of 30 and 18 of 20 | the same as 1.1 |
 | tap update | rounded to nearest, ties away from zero | held at every sample, reference and shift in the tap file and the model | the same | floor rounding |
 | training sequence, trellis interleave | the standard's | PN511 held to the standard's first 28 symbols, period and ones; interleave held to six figures of the rule | the same | the same |
 
-Release 1.2's figures come from run `release_1_2`, the IR drop and current density from `hot_spots_1_2` on its build. Release 1.1's come from `release_1_1`, 1.0's from `release_1_0`.
+Release 1.2.1's figures come from run `release_1_2_1`, the IR drop and current density from `hot_spots_1_2_1` on its build. Each equals release 1.2's (runs `release_1_2` and `hot_spots_1_2`) but the testbench's. Release 1.1's come from `release_1_1`, 1.0's from `release_1_0`.
 
 ### Power of the slice
 
@@ -53,13 +54,13 @@ Sums of sign-off's per-instance power table of the workload run (run record `pow
 
 <img src="doc/images/power_demod_slice.png" width="240" alt="power density of the slice at the workload, 20 um bins, the logic region west of the RAM strips">
 
-The tap file's flops fell from 5.80 to 2.31 mW. The read and update selections of the banks add about 0.9 mW of logic. 96.2% of the slice's flops stand behind a clock gate, against 89.8% in 1.1.
+The tap file's flops fell from 5.80 to 2.31 mW. The read and update selections of the banks add about 0.9 mW of logic. 96.2% of the slice's flops stand behind a clock gate, against 89.8% in 1.1. The slice's worst power bin, 213.4 mW/mm2 at 19.9 times the average, is 71% one leaf buffer of the clock tree (`sg13g2_buf_16`, 60.6 uW), which drives the read gates of `u_dint_ram1` and `u_ibuf_ram` and the clock tap buffers of `u_ibuf_ram` and `u_dint_ram0`, and 27% the tap buffer of `u_ibuf_ram` beside it, which the density report counts under that RAM by its name (run record `flat_skew_1_2`, Power hot spot).
 
 The slice is 68% over its planned size, because the tap file, lanes, selections and context chain of the equalizer alone take about 17,000 cells. It is neither padded nor cut, and the outline is derived from the real size in the floorplan description.
 
 ## Closed and open
 
-Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32). Release 1.2 closes the slice's power: 20.84 mW against the goal of 22.0 mW, and 107.49 mW for the top with its slices against 113.0 mW (run `power_1_2`, design review DR-33 to DR-47).
+Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32). Release 1.2 closes the slice's power: 20.84 mW against the goal of 22.0 mW, and 107.49 mW for the top with its slices against 113.0 mW (run `power_1_2`, design review DR-33 to DR-47). Release 1.2.1 closes what 1.2 left open on the same layouts: the slice's mutants reach the bar at a release with the testbench alone (27 of 30 and 20 of 20, run `release_1_2_1`), the update cycle and the chain word are held apart in every run of the testbench (DR-47), and the skew's cause is traced (run record `flat_skew_1_2`).
 
 | open item | best figure | cause |
 |---|---|---|
@@ -67,10 +68,12 @@ Closed since the first signed-off layout: the standard's PN511 and trellis code 
 | PN511 beyond its first 28 symbols | first 28 symbols, period 511 and 256 ones agree | the rest of the printed sequence was not at hand |
 | port budgets between the levels | met at each level's own sign-off | flat timing judges paths between registers only |
 | slice size | 28,590 cells against 17,000 planned | the equalizer's tap file, lanes and the banks' selections |
-| mutants of the slice at a release | 25 of 30 (83.3%) with the locked testbench, 27 of 30 with the BIST fault bench | the locked testbench cannot put a fault into a RAM, and sign-off counts the extra bench only outside a release; survivor 6 is equivalent, 8 and 20 change nothing the interface constrains (`signoff/pending`, testbench description) |
-| update cycle and chain word never together | checked by the unit benches `tap_banks` and `dfe_core` on their own stimulus | the locked testbench does not check it on the slice's context control (design review DR-47) |
-| the kit's extra DRC rules on the top of 1.2 | not run | a release of over 10,000 cells leaves them out, and the development run of the top was stopped before its DRC to save time; the slice's passed them in run `record_1_2` |
-| clock skew, top input to slice flops | 0.567 ns against 0.7 ns | within the limit; 0.320 ns in 1.1. The cause was not traced. The slice's tree now has 71 gates against 40, and the top was laid out again on the new slice's views |
+| the kit's extra DRC rules on the top of 1.2 | not yet judged: sign-off's DRC with them (run `drc_extra_1_2_1`) had not ended when this was written | a release of over 10,000 cells leaves them out; the slice's passed them in run `record_1_2`, on the same slice DEF |
+| clock skew, top input to slice flops | 0.567 ns against 0.7 ns (0.320 ns in 1.1) | within the limit, and traced (run record `flat_skew_1_2`): the latest flop is behind the read gate of a channel RAM, whose gate stands in the pin-channel fence while its tree buffers stand outside, and came 0.28 ns later than the tree builder planned; the earliest are the 660 free-running flops. The fix, tree buffers of a channel gate in its fence and the gate moved to a balanced point of the tree, is for a next layout (about 0.34 ns expected, an estimate) and was not applied, since 1.2.1 keeps the layouts of 1.2 |
+| metal density | not checked | sign-off's DRC leaves density out, at a release and outside one; the block has no metal fill, which chip integration adds |
+| RC corners | the kit's nominal extraction, its capacitance scaled by 1.12 and 0.88 | the kit's RC deck has no max or min corner |
+| glitch power | left out | sign-off's activity comes from a run without cell delays |
+| testbench time | 66 s (slice) and 82 s (top) for all runs in the release run, against the 40 s that sign-off asks for | a note, not a failure; the bench of 1.2 took 67 s on the same machine, and the multipath run, half the time, keeps every check that it made (testbench description, Results) |
 
 <img src="doc/images/demod_slice_routed.png" width="240" alt="routed slice: RAM strips to the east, logic between them and in the west column">
 
@@ -106,7 +109,7 @@ The test command is `make ci`. It prints a closing line `N passed, N failed` and
 | `doc/` | specification, interface, design review, floorplan and integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-exact reference model and the stimulus transmitter |
-| `tb/` | self-checking testbench of `demod`, the BIST fault bench, and unit benches in `tb/unit/` |
+| `tb/` | self-checking testbench of `demod` with its RAM model for stuck bits, and unit benches in `tb/unit/` |
 | `checks/` | the project's own checks: scan shift, reset simulation, flat timing, stricter antennas |
 | `scripts/` | floorplan check, hot-spot figures, grid current density, joint voltages, IR maps, sums of the power table, gated flops, the ECO's patch search |
 | `handoff/` | the hand-off's activity run and flat constraints |
