@@ -129,9 +129,10 @@ project that covers it, where one does:
    * - ``drc``: the kit's extra rules were not run, a release of over
        10,000 cells
      - both
-     - top: the extra DRC run below (drc_extra_1_2_1), which had not ended
-       when this was written. Slice: run record_1_2, on the same slice DEF,
-       which passed them
+     - top: in part, the extra DRC run below (drc_extra_1_2_1), whose finished
+       parts hold no marker in the project's layout; three of the six extra
+       rule files were stopped for lack of memory, so none covers it in
+       full. Slice: run record_1_2, on the same slice DEF, which passed them
    * - ``drc``: density was not checked
      - both
      - none. The block has no metal fill, which chip integration adds
@@ -208,11 +209,50 @@ outside a release, so with the kit's extra rules, on the top GDS of a build
 of commit 9a15f84 laid out in the project's checkout from the synthesized
 netlists, whose final DEFs are the MD5s above.
 
-It started at 21:12 beside the release run. It had not ended when this
-record was written (after two and a half hours, with two of the kit's extra
-rule files still running), so no result stands here yet. Outside a release
-sign-off's DRC also runs the kit's main deck on the same GDS, as the release
-run did with no marker.
+It started at 21:12, beside the release run, and is not a complete run:
+
+- The kernel stopped four of its KLayout processes for lack of memory
+  (``Out of memory: Killed process ... (klayout.bin)`` at 21:32, 21:39, 21:55
+  and 23:31, with 10 to 18 GB each), while the release run, the mutant runs
+  of both configurations, the slice's own extra DRC and later ``.ci/run``
+  shared the machine's 47 GB: three of the six extra rule files (0, 2 and 3)
+  and the ``front`` table of the main deck left no report. The slice's
+  extra DRC run had been stopped by hand at 21:57 for the same reason, too
+  late.
+- ``wells`` (1,884 s), ``back`` (5,536 s) and the extra rule files 1
+  (13,488 s) and 5 (6,885 s, ``Number of DRC errors for maximum rule set:
+  0``) ended. Extra rule file 4 was still running after four hours when
+  this record was written.
+
+The build of this run had no report of the slice's sign-off, so the top's DRC
+did not take ``demod_slice`` as a black box, as the release run did, and the
+checked GDS held the slices' cells and the RAM macros inside them (148 MB
+against 96 MB in the release run). The reports that ended hold 20,480
+markers, all of one rule of the main deck:
+
+.. code-block:: text
+
+   $ make drc-macro-markers
+   1024 off-grid vertices of 8/2 in RM_IHPSG13_1P_512x64_c2_bm_bist, 5 instances in each of 4 slices: 20480 places
+   metal1_pin_Offgrid: 20480 markers, 20480 on the macro's off-grid vertices, 0 elsewhere
+   MARKERS PASS: 20480 markers, 0 elsewhere
+
+``scripts/drc_macro_markers.py`` reads the kit's GDS of the RAM, finds the
+vertices of its Metal1 pin layer (8/2) that lie off the 5 nm grid (1,024 of
+them, such as one at 423.351, 33.6 um in the macro), places them as the
+final DEFs place the five RAMs in each of the four slices, and matches every
+marker to them. Every marker lies on such a vertex, and none lies anywhere
+else. They are the kit's own macro shapes, which the slice's sign-off holds
+as the kit's black box at every run, release or not; nothing in the flow
+draws them, and the kit's files are not changed by the project. With one
+marker moved by 1 nm in a copy of the report, the script gives
+``MARKERS FAIL: 20480 markers, 1 elsewhere`` and exits 1.
+
+So no marker of the finished parts lies in the project's layout, and the
+DEF condition of the release stands. The kit's extra rules on the top remain
+open all the same, since three of their six files and the ``front`` table
+have no report on this GDS. The next run of them has the machine to itself:
+each KLayout process took 4 to 18 GB here.
 
 Equivalence of the routed slice
 -------------------------------

@@ -68,7 +68,7 @@ Closed since the first signed-off layout: the standard's PN511 and trellis code 
 | PN511 beyond its first 28 symbols | first 28 symbols, period 511 and 256 ones agree | the rest of the printed sequence was not at hand |
 | port budgets between the levels | met at each level's own sign-off | flat timing judges paths between registers only |
 | slice size | 28,590 cells against 17,000 planned | the equalizer's tap file, lanes and the banks' selections |
-| the kit's extra DRC rules on the top of 1.2 | not yet judged: sign-off's DRC with them (run `drc_extra_1_2_1`) had not ended when this was written | a release of over 10,000 cells leaves them out; the slice's passed them in run `record_1_2`, on the same slice DEF |
+| the kit's extra DRC rules on the top of 1.2 | in part: the finished parts of run `drc_extra_1_2_1` hold 20,480 markers, every one on an off-grid Metal1 pin vertex of the kit's RAM macro (1,024 in each of the 20 RAMs, `make drc-macro-markers`), none in the project's layout | three of the six extra rule files and one table of the main deck were stopped by the kernel for lack of memory while other runs shared the machine (run record `release_1_2_1`); a release of over 10,000 cells leaves the extra rules out. The slice's passed them in run `record_1_2`, on the same slice DEF |
 | clock skew, top input to slice flops | 0.567 ns against 0.7 ns (0.320 ns in 1.1) | within the limit, and traced (run record `flat_skew_1_2`): the latest flop is behind the read gate of a channel RAM, whose gate stands in the pin-channel fence while its tree buffers stand outside, and came 0.28 ns later than the tree builder planned; the earliest are the 660 free-running flops. The fix, tree buffers of a channel gate in its fence and the gate moved to a balanced point of the tree, is for a next layout (about 0.34 ns expected, an estimate) and was not applied, since 1.2.1 keeps the layouts of 1.2 |
 | metal density | not checked | sign-off's DRC leaves density out, at a release and outside one; the block has no metal fill, which chip integration adds |
 | RC corners | the kit's nominal extraction, its capacitance scaled by 1.12 and 0.88 | the kit's RC deck has no max or min corner |
@@ -97,6 +97,7 @@ The checkout builds with the installed tools alone. `tools/README.rst` names the
 | `make handoff` | the hand-off folder of the checkout's release: both levels' GDS (the top with its slices merged), LEF, Liberty at slow, typical and fast, netlists, SPEF at both corners, a flat SDC for each mode, and the power-virus activity (integration notes) |
 | `make unit` | the unit benches, among them `pn511`, `trellis_order`, `tap_rounding` and `tap_banks` |
 | `make antenna-strict`, `make hot-spots`, `make ir-maps` | the stricter antenna deck, the hot-spot figures, the IR maps |
+| `make drc-macro-markers` | the top's DRC markers sorted into those on the RAM macro's own off-grid pin vertices and those anywhere else |
 | `make layout-images-routed` | pictures of both routed levels |
 | `make ci` | the integration set, as `.ci/run` calls it |
 
@@ -111,7 +112,7 @@ The test command is `make ci`. It prints a closing line `N passed, N failed` and
 | `model/` | bit-exact reference model and the stimulus transmitter |
 | `tb/` | self-checking testbench of `demod` with its RAM model for stuck bits, and unit benches in `tb/unit/` |
 | `checks/` | the project's own checks: scan shift, reset simulation, flat timing, stricter antennas |
-| `scripts/` | floorplan check, hot-spot figures, grid current density, joint voltages, IR maps, sums of the power table, gated flops, the ECO's patch search |
+| `scripts/` | floorplan check, DRC markers on the RAM macro's pins, hot-spot figures, grid current density, joint voltages, IR maps, sums of the power table, gated flops, the ECO's patch search |
 | `handoff/` | the hand-off's activity run and flat constraints |
 | `tests/cases/` | faulty inputs of the own checks |
 | `constraints/` | SDC for each level and mode |
