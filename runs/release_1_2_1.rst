@@ -265,14 +265,11 @@ equiv_final_1_2_1 is
      EQUIV_NETLIST=CLONE/build/layout/demod_slice/views/demod_slice.v \
      EQUIV_OUT=build/equiv_final/demod_slice
 
-on the routed netlist of this release run's clone. The proof took 43 s:
-
-.. code-block:: text
-
-   No difference was found.
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-   with registers free (not paired one to one), assuming inputs held at constants: scan_en=0;
-   the run starts from a reset
+on the routed netlist of this release run's clone. The proof took 43 s and
+ended with exit status 0: equivalent, with the registers free (not paired
+one to one), ``scan_en`` held at 0, from a reset, and the five RAMs compared
+at their pins. Its verdict line is in the log excerpts of the equivalence
+check under tools/.
 
 With the registers free, it proves every output of the routed slice equal to
 the RTL's in every cycle from a reset, with ``scan_en`` held at 0. The 219
