@@ -289,7 +289,10 @@ Run handoff_1_2_1 is ``make handoff`` in the clone of run release_1_2_1,
 with the testbench of 1.2.1 and its RAM model: the bench passed the whole
 workload on the routed netlists with 0 byte errors, the power equals that of
 handoff_1_2, and 99.1% and 99.5% of the cell pins were annotated, against
-97.9% and 98.5% there, a difference whose cause was not traced. Run
+97.9% and 98.5% there. The new pins are those of the RAM macros: the
+kit's functional model is a cell, for which the simulator's activity file
+holds no scope, while the bench's RAM model is an ordinary module (run
+record handoff_annotation_1_2_1). Run
 handoff_1_2 is ``make handoff`` in the clone of run release_1_2, in
 which the bench passed the whole workload on the routed netlists of 1.2 with
 0 byte errors, with 97.9% and 98.5% of the cell pins annotated. Run
@@ -305,8 +308,9 @@ segment period gave 1.3% less than the whole window, and the whole window
 0.4% more than sign-off. The whole window was not counted on the release
 build, whose segment period gives 0.9% less than sign-off. Static drop is linear in the load, so that 0.4%
 would add about 0.02 mV to the drops of the IR budget above. The pins left unannotated are mostly the clock pins, whose
-activity the timer takes from the clocks of the constraints, and the RAMs'
-pins, since the files hold no scope for the RAM instances. The timer carries
+activity the timer takes from the clocks of the constraints, and, up to
+release 1.2, the RAMs' pins, since those files hold no scope for the RAM
+instances. The timer carries
 the activity of each annotated driver to the RAM inputs on its net. In the
 four-state simulation 3,072 of the top's nets and 768 of the slice's were
 unknown for part of the counted period, and only their known part is
