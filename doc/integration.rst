@@ -36,11 +36,13 @@ release_1_2_1 (run handoff_1_2_1).
    * - ``demod.gds``
      - 
      - ``top-final``, with the routed slice merged into each instance
-     - DRC and LVS of the top's sign-off
+     - DRC and LVS of the top's sign-off, and the kit's extra DRC rules
+       outside a release (run drc_extra_top_1_2_1, 0 markers)
    * - ``demod_slice.gds``
      - 
      - ``slice-final``
-     - DRC and LVS of the slice's sign-off
+     - DRC and LVS of the slice's sign-off, and the kit's extra DRC rules
+       outside a release (run record_1_2, the same DEF)
    * - ``demod_slice.lef``
      - 
      - ``slice-views``

@@ -14,8 +14,8 @@ from the synthesized netlists, signed off ``signoff/demod_slice.toml`` and
 routed netlists. It took 6,105 s and ended with exit status
 0. ``signoff/pending`` was empty. ``make hot-spots``, ``make
 ir-maps``, ``make layout-images-routed`` and ``make handoff`` followed in the
-same clone. The machine was shared with the top's extra DRC run below for the
-whole run, and with the top's mutant run of the testbench description for
+same clone. The machine was shared with the first attempt at the top's extra
+DRC run below (drc_extra_1_2_1) for the whole run, and with the top's mutant run of the testbench description for
 its first half.
 
 .. code-block:: text
@@ -129,10 +129,10 @@ project that covers it, where one does:
    * - ``drc``: the kit's extra rules were not run, a release of over
        10,000 cells
      - both
-     - top: in part, the extra DRC run below (drc_extra_1_2_1), whose finished
-       parts hold no marker in the project's layout; three of the six extra
-       rule files were stopped for lack of memory, so none covers it in
-       full. Slice: run record_1_2, on the same slice DEF, which passed them
+     - top: run drc_extra_top_1_2_1 below, 862 rules on the top GDS of this
+       clone with the slice a black box, 0 markers. Slice: run record_1_2,
+       on the same slice DEF, which passed them. Inside the RAM macro, the
+       kit's black box at both levels: none
    * - ``drc``: density was not checked
      - both
      - none. The block has no metal fill, which chip integration adds
@@ -199,6 +199,51 @@ project that covers it, where one does:
 Extra DRC of the top
 --------------------
 
+drc_extra_top_1_2_1 is
+
+.. code-block:: text
+
+   signoff run -j 4 signoff/demod.toml --only drc --out build/signoff/demod.drc_extra
+
+in the clone of this release run, after it, with the machine to itself.
+Outside a release the kit's extra rules run, so the deck ran 862 rules
+against the release run's 590, on the top GDS of the release build (final
+DEF 544e2ea6...). The clone holds the slice's report of the release run, so
+``demod_slice`` was a black box as at the release, and the checked GDS was
+96 MB. The check passed with 0 markers in every report, in 5,722 s, and no
+KLayout process took more than 1.5 GB:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5722 s
+           note: black boxes, not checked inside: demod_slice (passed in build/signoff/demod_slice/report.json)
+           note: density was not checked
+   SIGNOFF PARTIAL demod (not signed off): 1 passed; not run: lock, design, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the deck
+     - markers
+     - time
+   * - main deck, tables ``front``, ``back`` and ``wells``
+     - 0
+     - 219 to 250 s
+   * - extra rule files 0, 1, 2, 3 and 5
+     - 0
+     - 325 to 1,116 s
+   * - extra rule file 4 (latch-up rules LU.c and LU.c1)
+     - 0
+     - 5,129 s
+
+With the slice's extra rules passed in run record_1_2 on the same slice DEF,
+the kit's extra rules have now been run on every part of the layout that
+the project draws, and found nothing. No marker means no fix, so the DEF
+condition of the release stands and no re-sign-off follows.
+
+The first attempt, drc_extra_1_2_1, did not complete. It is kept here as it
+happened.
+
 drc_extra_1_2_1 is
 
 .. code-block:: text
@@ -249,10 +294,9 @@ marker moved by 1 nm in a copy of the report, the script gives
 ``MARKERS FAIL: 20480 markers, 1 elsewhere`` and exits 1.
 
 So no marker of the finished parts lies in the project's layout, and the
-DEF condition of the release stands. The kit's extra rules on the top remain
-open all the same, since three of their six files and the ``front`` table
-have no report on this GDS. The next run of them has the machine to itself:
-each KLayout process took 4 to 18 GB here.
+DEF condition of the release stands. Three of the six extra rule files and
+the ``front`` table had no report on this GDS, which run drc_extra_top_1_2_1
+above then completed.
 
 Equivalence of the routed slice
 -------------------------------

@@ -60,7 +60,7 @@ The slice is 68% over its planned size, because the tap file, lanes, selections 
 
 ## Closed and open
 
-Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32). Release 1.2 closes the slice's power: 20.84 mW against the goal of 22.0 mW, and 107.49 mW for the top with its slices against 113.0 mW (run `power_1_2`, design review DR-33 to DR-47). Release 1.2.1 closes what 1.2 left open on the same layouts: the slice's mutants reach the bar at a release with the testbench alone (27 of 30 and 20 of 20, run `release_1_2_1`), the update cycle and the chain word are held apart in every run of the testbench (DR-47), and the skew's cause is traced (run record `flat_skew_1_2`).
+Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32). Release 1.2 closes the slice's power: 20.84 mW against the goal of 22.0 mW, and 107.49 mW for the top with its slices against 113.0 mW (run `power_1_2`, design review DR-33 to DR-47). Release 1.2.1 closes what 1.2 left open on the same layouts: the slice's mutants reach the bar at a release with the testbench alone (27 of 30 and 20 of 20, run `release_1_2_1`), the update cycle and the chain word are held apart in every run of the testbench (DR-47), the skew's cause is traced (run record `flat_skew_1_2`), and the kit's extra DRC rules on the top of 1.2 find no marker (862 rules, 0 markers, run `drc_extra_top_1_2_1` in run record `release_1_2_1`, with the slice's own extra rules passed in run `record_1_2` on the same DEF).
 
 | open item | best figure | cause |
 |---|---|---|
@@ -68,7 +68,6 @@ Closed since the first signed-off layout: the standard's PN511 and trellis code 
 | PN511 beyond its first 28 symbols | first 28 symbols, period 511 and 256 ones agree | the rest of the printed sequence was not at hand |
 | port budgets between the levels | met at each level's own sign-off | flat timing judges paths between registers only |
 | slice size | 28,590 cells against 17,000 planned | the equalizer's tap file, lanes and the banks' selections |
-| the kit's extra DRC rules on the top of 1.2 | in part: the finished parts of run `drc_extra_1_2_1` hold 20,480 markers, every one on an off-grid Metal1 pin vertex of the kit's RAM macro (1,024 in each of the 20 RAMs, `make drc-macro-markers`), none in the project's layout | three of the six extra rule files and one table of the main deck were stopped by the kernel for lack of memory while other runs shared the machine (run record `release_1_2_1`); a release of over 10,000 cells leaves the extra rules out. The slice's passed them in run `record_1_2`, on the same slice DEF |
 | clock skew, top input to slice flops | 0.567 ns against 0.7 ns (0.320 ns in 1.1) | within the limit, and traced (run record `flat_skew_1_2`): the latest flop is behind the read gate of a channel RAM, whose gate stands in the pin-channel fence while its tree buffers stand outside, and came 0.28 ns later than the tree builder planned; the earliest are the 660 free-running flops. The fix, tree buffers of a channel gate in its fence and the gate moved to a balanced point of the tree, is for a next layout (about 0.34 ns expected, an estimate) and was not applied, since 1.2.1 keeps the layouts of 1.2 |
 | metal density | not checked | sign-off's DRC leaves density out, at a release and outside one; the block has no metal fill, which chip integration adds |
 | RC corners | the kit's nominal extraction, its capacitance scaled by 1.12 and 0.88 | the kit's RC deck has no max or min corner |
