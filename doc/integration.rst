@@ -42,7 +42,7 @@ release_1_2_1 (run handoff_1_2_1).
      - 
      - ``slice-final``
      - DRC and LVS of the slice's sign-off, and the kit's extra DRC rules
-       outside a release (run record_1_2, the same DEF)
+       outside a release (run drc_extra_slice_release_1_2_1, 0 markers)
    * - ``demod_slice.lef``
      - 
      - ``slice-views``

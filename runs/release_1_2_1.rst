@@ -130,9 +130,10 @@ project that covers it, where one does:
        10,000 cells
      - both
      - top: run drc_extra_top_1_2_1 below, 862 rules on the top GDS of this
-       clone with the slice a black box, 0 markers. Slice: run record_1_2,
-       on the same slice DEF, which passed them. Inside the RAM macro, the
-       kit's black box at both levels: none
+       clone with the slice a black box, 0 markers. Slice: run
+       drc_extra_slice_release_1_2_1 below, 862 rules on the slice GDS of
+       this clone, 0 markers, as in run record_1_2 on the same DEF. Inside
+       the RAM macro, the kit's black box at both levels: none
    * - ``drc``: density was not checked
      - both
      - none. The block has no metal fill, which chip integration adds
@@ -236,9 +237,14 @@ KLayout process took more than 1.5 GB:
      - 0
      - 5,129 s
 
-With the slice's extra rules passed in run record_1_2 on the same slice DEF,
-the kit's extra rules have now been run on every part of the layout that
-the project draws, and found nothing. No marker means no fix, so the DEF
+The slice's GDS of the same clone then passed the same check, run
+drc_extra_slice_release_1_2_1 with ``signoff/demod_slice.toml`` and an
+``--out`` of its own: 862 rules, 0 markers in every report, 2,999 s, the
+RAM macro a black box as always (the kit's), 2.4 GB at most for one
+KLayout process (extra rule file 0, 2,149 s; file 4, 2,705 s). Run
+record_1_2 had passed them on the same slice DEF before. The kit's extra
+rules have so been run on every part of the layout that the project draws,
+at both levels, and found nothing. No marker means no fix, so the DEF
 condition of the release stands and no re-sign-off follows.
 
 The first attempt, drc_extra_1_2_1, did not complete. It is kept here as it
