@@ -481,6 +481,12 @@ What the views leave out
   reference.
 - The RAM has typical, slow and fast views. Its fast view is characterized
   at -55 C, the kit's cells at -40 C.
+- Each corner's Liberty view is written in a session that loads that corner
+  alone, so the fast view holds the fast clock-to-output. The slice's 92
+  clock-to-output arcs start at 1.04 to 1.54 ns in the fast view and at
+  2.67 to 4.14 ns in the slow one, at the smallest slew and load, and the
+  top's 126 arcs at 1.68 to 2.50 ns and 4.26 to 6.30 ns (views of release
+  1.2.1, read from the files of run release_1_2_1).
 - The Liberty views carry no power. The block's power is given above, or
   comes from the activity files with the netlists.
 - The top's IR run counts each slice as one load at its centre, fed over the
