@@ -90,3 +90,4 @@ handoff_annotation_1_2_1,2026-12-24,8b4494f,demod_slice,final,,,,,,,,"the slice'
 ci_111628a,2026-12-24,111628a,demod,place,,,,,,,,".ci/run in a clean clone with an empty home folder: 8 passed, 0 failed, about 22 minutes beside the top's extra DRC run"
 drc_extra_top_1_2_1,2026-12-24,9a15f84,demod,signoff,,,,,0,,,"signoff run -j 4 signoff/demod.toml --only drc outside a release, in the clone of release_1_2_1 with its slice report, so demod_slice a black box as at the release: PASS, 862 rules (590 at the release), 0 markers in every table and extra rule file, 5,722 s, under 1.5 GB a KLayout process; extra rule file 4 (latch-up) took 5,129 s"
 drc_extra_slice_release_1_2_1,2026-12-24,9a15f84,demod_slice,signoff,,,,,0,,,"signoff run -j 4 signoff/demod_slice.toml --only drc outside a release, in the clone of release_1_2_1 on its slice GDS, the RAM macro a black box: PASS, 862 rules, 0 markers in every table and extra rule file, 2,999 s, 2.4 GB at most a KLayout process"
+ci_5ba0015,2026-12-24,5ba0015,demod,place,,,,,,,,".ci/run in a clean clone with an empty home folder: 8 passed, 0 failed, 26 minutes on an idle machine"
