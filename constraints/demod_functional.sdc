@@ -1,7 +1,7 @@
 set constraints_dir [file dirname [info script]]
 
 # clocks
-create_clock -name core_clk -period 8.51 [get_ports core_clk]
+create_clock -name core_clk -period 8.0 [get_ports core_clk]
 create_clock -name hclk -period 10.0 [get_ports hclk]
 
 source [file join $constraints_dir environment.sdc]
@@ -55,7 +55,7 @@ set_output_delay {*}[at_mean_arrival hclk] -min 0.0 -add_delay $top_scan_outputs
 # held configuration and status words with synchronized toggles, and the raw
 # core_rst_n into the reset_sync on hclk. Each path is bounded to one period of
 # the receiving clock, so a held word has settled before its toggle is seen.
-set_max_delay -ignore_clock_latency 8.51 -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -1,6 +1,6 @@
 BENCH_OUT ?= build/bench
 BENCH_THREADS ?= 2
-BENCH_PERIOD_NS ?= 8.51
+BENCH_PERIOD_NS ?= 8.0
 TEST ?= workload
 SEED ?= 1
 

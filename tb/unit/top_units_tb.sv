@@ -1,6 +1,6 @@
 module top_units_tb;
 
-  localparam realtime CORE_PERIOD = 8.51;
+  localparam realtime CORE_PERIOD = 8.0;
   localparam realtime HCLK_PERIOD = 10.0;
   localparam realtime CFG_BOUND = 12 * HCLK_PERIOD + 4 * CORE_PERIOD;
   localparam realtime STATUS_BOUND = 16 * HCLK_PERIOD + 4 * CORE_PERIOD;
