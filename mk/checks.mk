@@ -215,16 +215,3 @@ antenna-strict-fault: $(ANTENNA_OUT)/strict.drc
 	else \
 	  echo "antenna-strict-fault: the faulty GDS failed, as it must"; \
 	fi
-
-# DRC markers of the top that lie on the RAM macro's own off-grid pin
-# vertices, against those anywhere else (run record release_1_2_1)
-# make drc-macro-markers DRC_REPORTS="build/signoff/demod.drc_extra/drc/*.lyrdb"
-DRC_REPORTS ?= build/signoff/demod.drc_extra/drc/*.lyrdb
-PYTHON_EXE ?= python3
-SRAM_GDS ?= $(KIT_DIR)/libs.ref/sg13g2_sram/gds/$(SRAM_NAME).gds
-
-.PHONY: drc-macro-markers
-drc-macro-markers:
-	$(PYTHON_EXE) scripts/drc_macro_markers.py --gds $(SRAM_GDS) --macro $(SRAM_NAME) --layer 8/2 \
-	  --rule metal1_pin_Offgrid --top-def $(LAYOUT_DIR)/demod/final.def \
-	  --slice-def $(LAYOUT_DIR)/demod_slice/final.def --slice demod_slice $(wildcard $(DRC_REPORTS))

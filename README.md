@@ -96,7 +96,6 @@ The checkout builds with the installed tools alone. `tools/README.rst` names the
 | `make handoff` | the hand-off folder of the checkout's release: both levels' GDS (the top with its slices merged), LEF, Liberty at slow, typical and fast, netlists, SPEF at both corners, a flat SDC for each mode, and the power-virus activity (integration notes) |
 | `make unit` | the unit benches, among them `pn511`, `trellis_order`, `tap_rounding` and `tap_banks` |
 | `make antenna-strict`, `make hot-spots`, `make ir-maps` | the stricter antenna deck, the hot-spot figures, the IR maps |
-| `make drc-macro-markers` | the top's DRC markers sorted into those on the RAM macro's own off-grid pin vertices and those anywhere else |
 | `make layout-images-routed` | pictures of both routed levels |
 | `make ci` | the integration set, as `.ci/run` calls it |
 
@@ -111,7 +110,7 @@ The test command is `make ci`. It prints a closing line `N passed, N failed` and
 | `model/` | bit-exact reference model and the stimulus transmitter |
 | `tb/` | self-checking testbench of `demod` with its RAM model for stuck bits, and unit benches in `tb/unit/` |
 | `checks/` | the project's own checks: scan shift, reset simulation, flat timing, stricter antennas |
-| `scripts/` | floorplan check, DRC markers on the RAM macro's pins, hot-spot figures, grid current density, joint voltages, IR maps, sums of the power table, gated flops, the ECO's patch search |
+| `scripts/` | floorplan check, hot-spot figures, grid current density, joint voltages, IR maps, sums of the power table, gated flops, the ECO's patch search |
 | `handoff/` | the hand-off's activity run and flat constraints |
 | `tests/cases/` | faulty inputs of the own checks |
 | `constraints/` | SDC for each level and mode |
