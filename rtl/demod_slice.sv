@@ -108,10 +108,9 @@ module demod_slice #(
     .units_idle   (~equalizer_busy & decoder_idle),
     .copy_start   (copy_start),
     .copy_done    (ctx_done),
-    .ready        (ready)
+    .ready        (ready),
+    .status_ready (sts_ready)
   );
-
-  assign sts_ready = ready;
 
   // input buffer
   logic        ibuf_access;

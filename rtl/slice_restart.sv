@@ -10,7 +10,8 @@ module slice_restart (
   input  logic       units_idle,
   output logic       copy_start,
   input  logic       copy_done,
-  output logic       ready
+  output logic       ready,
+  output logic       status_ready
 );
 
   typedef enum logic [2:0] {
@@ -25,17 +26,20 @@ module slice_restart (
   state_t     state;
   logic [1:0] guard;
 
-  // the ram wrapper blocks functional access for three cycles after the bist
-  // enable falls, so the clear waits four to avoid losing its first words
+  // The ram wrapper blocks functional access for three cycles after the bist
+  // enable falls, so the clear waits four to avoid losing its first words.
+  // The units stop for the whole bist run, but the status holds ready until
+  // the restart that ends the run, since software reads it as core ready.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= GUARD;
-      guard      <= '0;
-      clear      <= 1'b0;
-      cleared    <= 1'b0;
-      restart    <= 1'b0;
-      copy_start <= 1'b0;
-      ready      <= 1'b0;
+      state        <= GUARD;
+      guard        <= '0;
+      clear        <= 1'b0;
+      cleared      <= 1'b0;
+      restart      <= 1'b0;
+      copy_start   <= 1'b0;
+      ready        <= 1'b0;
+      status_ready <= 1'b0;
     end else if (bist_en) begin
       state      <= GUARD;
       guard      <= '0;
@@ -47,6 +51,9 @@ module slice_restart (
     end else begin
       restart    <= 1'b0;
       copy_start <= 1'b0;
+
+      if (state != READY)
+        status_ready <= 1'b0;
 
       case (state)
         GUARD: begin
@@ -81,8 +88,9 @@ module slice_restart (
 
         COPY: begin
           if (copy_done) begin
-            state <= READY;
-            ready <= 1'b1;
+            state        <= READY;
+            ready        <= 1'b1;
+            status_ready <= 1'b1;
           end
         end
 
