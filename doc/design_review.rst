@@ -259,3 +259,42 @@ runs of the new RTL.
      - That an update cycle and a chain word never coincide is checked only by the unit benches, on their own stimulus. The testbench does not check it on the slice's context control.
      - An immediate assertion in ``dfe_tap_file`` fails any cycle with both ``update`` and ``chain_shift`` high, from the first reset on. The flag that holds off the check until then is read only by the assertion, so gate-level runs from an arbitrary start do not trip it before the slice's reset has acted. It holds in every instance of the tap file, so every run of the testbench checks it on the slices' own context control. Synthesis ignores it, and the slice's and the top's netlists are byte for byte those of 1.2.
      - Every run of the testbench, and the unit benches ``tap_banks`` and ``dfe_core``. With the scheduler made to start a run without waiting for the end of the context switch (a copy of ``seg_sched`` under build/), the workload run stopped at 83,334 ns with the assertion's message from ``u_slice0.u_dfe.u_tap_file``. Sign-off's gate-level simulation of both levels passes 24 of 24 runs with it.
+
+Release 1.3
+-----------
+
+Release 1.3 closes ``core_clk`` at 8.0 ns (125 MHz) with every other target
+of 1.2 unchanged. Findings SG-1 to SG-4 come from a reading of its plan
+against the budgets and the locked testbench at 8.0 ns. SG-4 is a fault of
+the RTL of every release so far, so its fix is in the RTL and not in the
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - SG-1
+     - serious
+     - The testbench paces its samples in core cycles, so at 8.0 ns the workload is compressed in time and every dynamic term of its power grows by 8.51/8.0 = 1.064. An earlier plan had let only the clock's power grow. The slice would come to 22.17 mW against its goal of 22.0 mW, and the top to about 114 mW against 113.0 mW.
+     - The goals of 1.2 are held as energy a cycle, 23.4 mW a slice and 120.2 mW for the top at 125 MHz. The specification and the integration notes state that the workload is compressed in time.
+     - Sign-off ``power_mw`` at both levels with the testbench at 8.0 ns, in the release run of 1.3 (``release_1_3``).
+   * - SG-2
+     - minor
+     - The plan's throughput row gave a slice 70.5% busy at 125 MHz, which no run shows. At 8.0 ns the workload would report about 11,480 ksymbol/s a channel and keep a slice busy about 75% of its cycles.
+     - Both figures are given, the 70.5% as derived for a source at the standard's rate (specification, Cycles a symbol and busy fraction).
+     - The workload run's ``channel_ksps`` and ``switch_cycles`` figures.
+   * - SG-3
+     - minor
+     - Flat setup was +0.509 ns at 8.51 ns (run ``release_1_2_1``), so at 8.0 ns it would be 0.509 - 0.51 = -0.001 ns, a failure. The skew fix of 1.3 puts the tree buffers below the read gate of each channel RAM into the gate's pin channel fence and hangs the gate from a balanced point of the tree, for about 0.34 ns of skew against 0.567 ns in 1.2.1 (an estimate, run record ``flat_skew_1_2``). It moves only the late end of the tree and gives back about 0.08 ns, not 0.25 ns, so the tap update path sets the flat margin.
+     - The plan gives -0.001 ns and about 0.08 ns, and aims at about +0.1 ns flat by closing the tap update path at its cause.
+     - Flat timing of both routed levels at the slow corner, with the worst flat path named (``make flat-timing``; run record ``speed_grade_1_3``).
+   * - SG-4
+     - serious
+     - At 8.0 ns the locked testbench fails its mbist run alone: the write of CFG_1 without ENABLE just after the BIST start is answered with ERROR where OKAY is expected, and CFG_1 keeps ``0x0000_0880``. ``slice_restart`` dropped ready for the whole BIST run, so CORE_READY fell during the run and ``ahb_regs`` answered every CFG write with ERROR once the status vector carried it, while the interface description holds CORE_READY low only in reset, during the RAM clear and during the restart that ends a run. At 8.51 ns the bench's write landed before the status vector changed, so releases 1.0 to 1.2.1 carry the fault, hidden by the bench's timing.
+     - ``slice_restart`` keeps its status output (the slice's ``sts_ready``) high through the BIST run while the units stay stopped, and drops it at the restart that ends the run.
+     - The locked testbench's mbist run at 8.0 ns, and unit bench ``bist_cfg``, which writes CFG late in a BIST run, after the status vector has crossed, and fails on the RTL of 1.2.1.

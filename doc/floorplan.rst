@@ -281,8 +281,8 @@ controller, and every flop of the core domain, in the band and in the slices,
 must see the release within one period, since release is timed by recovery.
 The path runs from the top's port through its input buffer, the OR gate and
 test-mode multiplexer of ``top_reset_ctrl`` and the top's tree to the four
-slice pins, and on through each slice's tree to its flops. The period is
-shared out as follows, counted from the mean clock arrival.
+slice pins, and on through each slice's tree to its flops. The period of
+8.0 ns is shared out as follows, counted from the mean clock arrival.
 
 +-----------------------------+--------+-------------------------------------+
 | share                       | ns     | derivation                          |
@@ -298,14 +298,15 @@ shared out as follows, counted from the mean clock arrival.
 +-----------------------------+--------+-------------------------------------+
 | arrival at the slice pins   | 3.5    | the sum, the slice's input delay    |
 +-----------------------------+--------+-------------------------------------+
-| slice tree                  | 4.5    | 8.51 less 3.5, the setup            |
-|                             |        | uncertainty of 0.255 and a recovery |
-|                             |        | time of 0.25 to 0.37                |
+| slice tree                  | 3.88   | 8.0 less 3.5, the setup uncertainty |
+|                             | to 4.0 | of 0.255 and a recovery time of     |
+|                             |        | 0.25 to 0.37 (4.38 to 4.5 at 8.51)  |
 +-----------------------------+--------+-------------------------------------+
 
 The slice is closed against an arrival of 3.5 ns, so the top must bring the
 release to every slice pin by then, and its placement report reads that
-arrival directly.
+arrival directly. Only the slice's share follows the period, and the
+slice's tree of 2.21 ns (Trees) stays well inside it.
 
 Trees
 ~~~~~
@@ -353,6 +354,16 @@ workload against 4.31 mW in 1.1. A tree without ``sg13g2_buf_16`` needed 955
 buffers and drew more (run power_1_2). The RAM clock pins are taken off the net while the tree is built
 (flow/scripts/ram_clock_detach.tcl), since the tree builder would otherwise
 clock them with the flops.
+
+A clock gate of a channel RAM stands in that RAM's exclusive fence. In
+release 1.2 the tree builder's buffers below it joined no group and were
+legalized outside the channel, across the next RAM, so the gate drove that
+wire and the read data registers of ``u_dint_ram1`` came latest of all the
+slice's flops, which set the flat skew of 0.567 ns (run record
+flat_skew_1_2). In release 1.3 the buffers below every gate in a pin channel
+fence join that fence, and the gate is hung from the point of the tree that
+brings the mean clock of its flops nearest the mean of all flops. The flat
+skew is then expected at about 0.34 ns, an estimate from the layout of 1.2.
 
 Each RAM is then hung back on the tree by a branch of its own
 (flow/scripts/ram_clock_schedule.tcl): a tap buffer beside a point of the
@@ -460,7 +471,7 @@ Routed results
 ~~~~~~~~~~~~~~
 
 Extracted, the slow corner with 12% more capacitance than the rules and the
-fast corner with 12% less (sign-off, run release_29990f2).
+fast corner with 12% less (sign-off at 8.51 ns, run release_29990f2).
 
 +-------------+-----------+-----------+-----------+-----------+--------+----------+
 | level       | setup     | hold      | setup     | hold      | router | antenna  |
@@ -703,7 +714,10 @@ fanout, the reset trees, the scan stitching, legalization and a setup repair
 that keeps pins and logic (flow/scripts/place_repair.tcl). The top times the
 slices by the timing views of the placed slice, so its paths through them are
 estimates. Overflow is that of a global route of the placed level
-(``make layout-congestion``).
+(``make layout-congestion``). The figures were made at 8.51 ns. At the
+8.0 ns of release 1.3 every setup slack of a path that ``core_clk``
+captures is 0.51 ns less, while hold and the paths into ``hclk`` keep
+theirs.
 
 +-------------+----------+----------+----------+----------+-----------+
 | level       | WNS (ns) | TNS (ns) | hold (ns)| overflow | cell use  |

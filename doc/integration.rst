@@ -201,20 +201,25 @@ Sign-off's IR runs feed the six taps of each net as ideal sources.
 
 At the sign-off power of 107.49 mW of release 1.2 the block draws
 90 mA from 1.2 V, and 112 mA at 1.25 times (106 mA and 133 mA in 1.1).
+Release 1.3 runs the same workload at 8.0 ns, which raises its power by
+8.51/8.0 = 1.064 (Power-virus activity). Its static drops grow with it, so
+both levels are expected at about 3.2 mV on VDD at a slice cell against
+24 mV, with about 95 mA drawn and 119 mA at 1.25 times. These are estimates
+from the figures of 1.2.
 
 Power-virus activity
 ~~~~~~~~~~~~~~~~~~~~
 
 ``demod.saif`` and ``demod_slice.saif`` carry the toggle counts of the
-testbench's workload run (``+test=workload``, seed 1, ``core_clk`` at 8.51
-ns), the run that sign-off takes for power, made on both routed netlists
-together. The top's netlist runs with the slice's netlist in all four
-instances, the kit's cells are modelled from their Liberty functions (the two
-clock gates from their statetables, in handoff/clock_gates.v), and the RAMs
-use the kit's functional model. From release 1.2.1 the testbench carries its
-own model of the RAM macro, the kit's core model behind masks of stuck bits;
-the workload sets no fault, so the masks are clear and each RAM's output is
-the kit's bit for bit. The kit's RAM files are read as libraries, so that the
+testbench's workload run (``+test=workload``, seed 1, ``core_clk`` at the
+period of design.json), the run that sign-off takes for power, made on both
+routed netlists together. The top's netlist runs with the slice's netlist in
+all four instances, the kit's cells are modelled from their Liberty
+functions (the two clock gates from their statetables, in
+handoff/clock_gates.v), and the RAMs use the kit's functional model. From
+release 1.2.1 the testbench carries its own model of the RAM macro, the
+kit's core model behind masks of stuck bits; the workload sets no fault, so
+the masks are clear and each RAM's output is the kit's bit for bit. The kit's RAM files are read as libraries, so that the
 bench's model stands in for the kit's wrapper. The testbench and the reference
 model are read from the checkout that holds the build (``HANDOFF_SOURCE``),
 since a bench of another commit drives other symbols and expects other bytes.
@@ -222,18 +227,28 @@ The testbench is wrapped by handoff/activity_tb.sv, which finds the workload's
 window and ends the run with it, and the simulator counts the activity from a
 time that a first run without counting has found.
 
-The window opens when the first channel source starts, at 6,209.3 ns
-(``core_clk`` cycle 730), and closes at 526,875.4 ns, when every channel's
-last segment has been equalized, 61,183 ``core_clk`` cycles later. A slice
-starts to equalize only when a channel's first segment is complete in its
-buffer (specification, Scheduling and context switch), about one segment
-period of 9,084 cycles after the start. Counting over the whole window took
-28 minutes in the simulator (run handoff_full), so ``make handoff``
-counts one segment period, 9,084 cycles from 12,000 cycles after the start,
-from 108,336.6 ns to 185,641.4 ns (``HANDOFF_ACTIVITY_SKIP`` and
-``HANDOFF_ACTIVITY_CYCLES``). In that period every slice runs one segment of
+The window opens when the first channel source starts, at ``core_clk``
+cycle 730, and closes when every channel's last segment has been equalized,
+61,183 cycles later (6,209.3 ns to 526,875.4 ns at 8.51 ns). A slice starts
+to equalize only when a channel's first segment is complete in its buffer
+(specification, Scheduling and context switch), about one segment period
+after the start. Counting over the whole window took 28 minutes in the
+simulator (run handoff_full), so ``make handoff`` counts 9,084 cycles, the
+standard's segment period at 8.51 ns, from 12,000 cycles after the start
+(``HANDOFF_ACTIVITY_SKIP`` and ``HANDOFF_ACTIVITY_CYCLES``, 108,336.6 ns to
+185,641.4 ns at 8.51 ns). In that period every slice runs one segment of
 each of its channels with two context switches. ``HANDOFF_ACTIVITY_SKIP=0``
 with an empty ``HANDOFF_ACTIVITY_CYCLES`` counts the whole window.
+
+The testbench paces its sources in core cycles (specification, Cycles a
+symbol and busy fraction), so at the 8.0 ns of release 1.3 the workload is
+the run of 8.51 ns cycle for cycle, compressed in time. The same 9,084
+cycles then hold the same segments and switches, and every dynamic term of
+the power grows by 8.51/8.0 = 1.064. Release 1.3 therefore holds the power
+goals of 1.2 (22.0 mW a slice and 113.0 mW for the top with its slices, at
+117.5 MHz) as energy a cycle, 23.4 mW and 120.2 mW at 125 MHz. From the
+sign-off power of 1.2 it is expected at about 22.17 mW and 114.4 mW, an
+estimate that no run has made.
 
 ``demod.saif`` is rooted at ``demod`` and ``demod_slice.saif`` at
 ``demod_slice``, which is ``u_slice0`` (channels 0 and 1) with the instance
@@ -321,14 +336,16 @@ counted.
 Byte link
 ---------
 
-The Reed-Solomon decoder sits across the die. The block keeps 35% of the
-``core_clk`` period for the link (3.01 ns of 8.51 ns) and leaves the chip
-5.5 ns, counted from the clock arrival at the block's registers, for
-``rs_valid``, ``rs_data``, ``rs_channel`` and ``rs_sop`` to reach their
-destination and for ``rs_ready`` to arrive. That cannot cover a wire across
-the die, so the chip must register the link next to the block's east edge,
-in both directions, with a register slice that keeps the valid/ready rules of
-the interface description at the block's pins.
+The Reed-Solomon decoder sits across the die. At 8.0 ns the block keeps
+2.5 ns of the ``core_clk`` period for the link, 2.245 ns (28%) after the
+setup uncertainty, against 3.01 ns of 8.51 ns in release 1.2.1. It leaves
+the chip 5.5 ns at either period, counted from the clock arrival at the
+block's registers, for ``rs_valid``, ``rs_data``, ``rs_channel`` and
+``rs_sop`` to reach their destination and for ``rs_ready`` to arrive. That
+cannot cover a wire across the die, so the chip must register the link next
+to the block's east edge, in both directions, with a register slice that
+keeps the valid/ready rules of the interface description at the block's
+pins.
 
 Clocks
 ------
@@ -360,9 +377,11 @@ Port budgets
 ~~~~~~~~~~~~
 
 The chip's share of each port path, as the constraints give it, counted from
-the clock arrival at the block's registers. Every minimum is 0.0 ns. Without
-a driver or load from the chip, every input is driven by ``sg13g2_buf_4`` and
-every output loaded with 10 fF.
+the clock arrival at the block's registers. Every minimum is 0.0 ns. The
+shares are the same at 8.0 ns as at 8.51 ns, since the chip's wires and far
+registers do not speed up with the block. Without a driver or load from the
+chip, every input is driven by ``sg13g2_buf_4`` and every output loaded
+with 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -495,3 +514,10 @@ What the views leave out
   two figures add to a bound.
 - The LEF abstracts hold the pins and block every layer they use over the
   whole outline. The GDS is the reference for the chip's DRC and LVS.
+- The kit's RAM layout has 1,024 vertices of its Metal1 pin shapes (layer
+  8/2) off the 5 nm grid in each RAM. The block's sign-off holds the RAM as
+  the kit's black box, but where the chip's DRC sees it merged, the kit's
+  extra rules mark each vertex (``metal1_pin_Offgrid``). In the top's GDS
+  with the slices and RAMs merged, every one of the 20,480 markers of the
+  parts of the deck that ended lay on such a vertex (run drc_extra_1_2_1).
+  These are the kit's own shapes, and the block does not change them.

@@ -2,10 +2,14 @@ Interface
 =========
 
 This is what is seen at the ports and registers of ``demod`` and of its
-slices. The function behind them is in the specification
-(doc/specification.rst). Releases 1.1 and 1.2 change no port, register,
+slices. The function behind them is in the specification, "Eight-channel
+8-VSB equalizer and trellis decoder". Releases 1.1 and 1.2 change no port, register,
 budget or concurrent case. The clock gates of 1.2 are internal to the slice,
-and their test enables are on ``scan_en`` like those of 1.1.
+and their test enables are on ``scan_en`` like those of 1.1. Release 1.3
+runs ``core_clk`` at 125 MHz with the same ports, registers and concurrent
+cases, and with the chip's share of each port path unchanged in ns. Its
+slices hold ``sts_ready`` high through a BIST run, which releases 1.0 to
+1.2.1 dropped for the whole run.
 
 Top ports
 ---------
@@ -26,7 +30,7 @@ by ``sg13g2_buf_4`` and every output is loaded with 10 fF.
      - in
      - 1
      -
-     - core clock, 117.5 MHz
+     - core clock, 117.5 MHz (125 MHz in release 1.3)
    * - core_rst_n
      - in
      - 1
@@ -169,10 +173,10 @@ Samples
 
 A sample of channel c is taken at a rising edge of ``core_clk`` where
 ``smp_valid[c]`` is high. The sample ports have no back-pressure. The nominal
-rate is 10.762 Msymbol/s a channel, about one sample in 10.92 cycles. The
-input buffer of a channel absorbs a rate up to 0.5% above nominal
-indefinitely. Framing, overflow and early segment syncs follow the
-specification's segment framing rules.
+rate is 10.762 Msymbol/s a channel, about one sample in 10.92 cycles at
+117.5 MHz and in 11.62 cycles at 125 MHz. The input buffer of a channel
+absorbs a rate up to 0.5% above nominal indefinitely. Framing, overflow and
+early segment syncs follow the specification's segment framing rules.
 
 Byte link
 ~~~~~~~~~
@@ -437,7 +441,8 @@ channel.
    * - sts_ready
      - out
      - 1
-     - the RAM clear after reset or BIST finished
+     - high once the RAM clear after reset has finished, and low again only
+       during the restart that ends a BIST run
    * - bist_en
      - in
      - 1

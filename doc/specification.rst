@@ -3,17 +3,19 @@ Eight-channel 8-VSB equalizer and trellis decoder
 
 The ``demod`` block equalizes and decodes eight ATSC 8-VSB channels in the
 receive ASIC of a cable headend transcoder. It is built in IHP SG13G2 and
-clocked at 117.5 MHz (8.51 ns). Four identical slices (``demod_slice``) each
-time-share one decision-feedback equalizer and one trellis decoder between two
-channels. The top holds the input distribution, the AHB-Lite register file,
-the byte merge onto one link to the Reed-Solomon decoder, and the memory BIST
-controller.
+clocked at 117.5 MHz (8.51 ns). Release 1.3 is a speed grade at 125 MHz
+(8.0 ns) that covers this part, because every setup path only gains at
+8.51 ns and hold does not depend on the period. Four identical slices
+(``demod_slice``) each time-share one decision-feedback equalizer and one
+trellis decoder between two channels. The top holds the input distribution,
+the AHB-Lite register file, the byte merge onto one link to the Reed-Solomon
+decoder, and the memory BIST controller.
 
 Slice k serves channels 2k and 2k+1. Inside a slice the data flows from the
 sample ports through the input buffer, the equalizer and slicer, the trellis
 decoder, byte packing and the convolutional deinterleaver to the byte port.
 The ports, registers and concurrent cases are specified in the interface
-description (doc/interface.rst). This document gives the function exactly
+description, "Interface". This document gives the function exactly
 enough for the reference model (model/) to be bit-exact, and derives the main
 sizes.
 
@@ -24,7 +26,11 @@ releases (run release_1_1). It changes one rule, the rounding of the tap
 update (Tap update). Release 1.2 keeps the function, ports and outline of
 1.1 and lowers the slice's power by clocking each tap group only when it is
 updated, and by gating other registers that hold their value most of the
-time (Tap banks and Clock gating). The rules below are those of 1.1 and 1.2.
+time (Tap banks and Clock gating). Release 1.3 keeps the function, ports,
+pin order, outline and RAMs of 1.2 and closes ``core_clk`` at 8.0 ns. It also
+holds each slice's ready status high through a BIST run, which releases 1.0
+to 1.2.1 dropped for the whole run (design review, Release 1.3). The rules
+below are those of 1.1 to 1.3.
 
 All arithmetic below is two's complement. ``a >>> s`` is an arithmetic shift
 right (rounding toward minus infinity). ``sat16`` clamps to [-32768, 32767].
@@ -458,7 +464,7 @@ Clocks, resets and modes
      - period
      - domain
    * - core_clk
-     - 8.51 ns
+     - 8.51 ns, closed at 8.0 ns in release 1.3
      - slices, input distribution, merge, BIST controller, core side of the crossings
    * - hclk
      - 10.0 ns
@@ -553,7 +559,8 @@ A lane handles one feedforward and two feedback taps a cycle, so a symbol
 takes ``C = 24 / LANES`` cycles (48 feedback taps need the same number). A
 segment takes 832 C cycles, and a slice runs one segment of each channel
 with two switches in a segment period of 832 / 10.762 MHz = 77.31 us, which
-is 9,084 cycles.
+is 9,084 cycles at 8.51 ns and 9,664 cycles at 8.0 ns. The table takes each
+switch at its bound of 100 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -562,20 +569,34 @@ is 9,084 cycles.
      - C
      - segment, cycles
      - two segments and two switches, cycles
-     - busy
+     - busy at 8.51 ns
+     - busy at 8.0 ns
    * - 6
      - 4
      - 3,328
      - 6,856
      - 75.5%
+     - 70.9%
    * - 8
      - 3
      - 2,496
      - 5,192
      - 57%
+     - 54%
 
+Seven lanes also take four cycles a symbol, so only 6 and 8 are used. With
+the switch of 77 cycles that the workload shows, a source at the standard's
+rate keeps a slice busy 6,810 of 9,664 cycles (70.5%) at 8.0 ns. This is
+derived and no run shows it.
 
-Seven lanes also take four cycles a symbol, so only 6 and 8 are used.
+The testbench paces its sample sources in core cycles (10.88 a sample in the
+workload) and takes the period from design.json, so a run at 8.0 ns is the
+run at 8.51 ns cycle for cycle, compressed in time. Its workload feeds each
+channel 11.49 Msymbol/s, ``channel_ksps`` reads about 11,480 against the
+10,793 of release 1.2.1 (testbench description, Results), and a slice is
+busy about 75% of its cycles at either period. These 8.0 ns figures are
+derived from the run of 1.2.1. Every channel must take at least
+10,762 ksymbol/s at either period.
 
 Input buffer
 ~~~~~~~~~~~~
@@ -585,13 +606,14 @@ on a word boundary and takes 139 words. A complete segment waits at most for
 one segment of its partner, the drain of the partner's pipeline and one
 switch. That is 3,328 + 116 + 77 = 3,521 cycles at C = 4, the longest wait
 seen in the slice's unit bench, in which 323 samples (54 words) arrive at
-10.92 cycles a sample. During its own run the segment is read four times as
-fast as samples arrive. The worst occupancy is therefore the complete
-segment, the words written during the wait and one partly filled word,
-139 + 54 + 1 = 194 words, against 256. A silent partner never delays a
+10.92 cycles a sample. During its own run the segment is read more than
+2.7 times as fast as samples arrive. The worst occupancy is therefore the
+complete segment, the words written during the wait and one partly filled
+word, 139 + 54 + 1 = 194 words, against 256. A silent partner never delays a
 channel, because ``seg_sched`` runs whichever channel has a segment. With a
 partner faster by 0.5%, the peak stays the same, because every complete
-segment is run within one partner segment.
+segment is run within one partner segment. At 8.0 ns a nominal sample takes
+11.62 cycles, so fewer words arrive during the wait and the bound holds.
 
 Context
 ~~~~~~~
@@ -638,6 +660,49 @@ decoder keeps 32 steps, four words of eight steps, written one byte at a
 time. A traceback at step t reads the three words that hold steps t - 23 to
 t, while step t + 1 goes to the fourth. Twelve decoders take 48 words a
 channel.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At 8.0 ns only the block's own share of each ``core_clk`` path shrinks. The
+chip's share of each port path (integration notes, Port budgets), the
+uncertainties, OCV, ``hclk``, ``scan_clk``, the clock tree limits and the IR
+limit stay as they are, because the chip's wires and far registers do not
+speed up with the block. The block keeps the shares below, given before and
+after the setup uncertainty of 0.255 ns. The 8.0 ns figures are derived, not
+measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 8.51 ns
+     - at 8.0 ns
+     - derivation
+   * - byte link inside the block
+     - 3.01 ns, 2.755 ns
+     - 2.5 ns, 2.245 ns (28%)
+     - the period less the chip's 5.5 ns
+   * - samples inside the block
+     - 4.71 ns, 4.455 ns
+     - 4.2 ns, 3.945 ns
+     - the period less the chip's 3.8 ns
+   * - slice port paths, inside the slice
+     - 2.51 ns, 2.255 ns
+     - 2.0 ns, 1.745 ns
+     - the period less the 6.0 ns that the top keeps of each
+   * - RAM read into its data-out flop, slack
+     - about +1.7 ns
+     - about +1.2 ns
+     - clock to data out about 6.45 ns at a flop's load and 6.79 ns with
+       OCV, the RAM clock 0.65 ns ahead
+   * - held data from ``hclk`` into ``core_clk``
+     - 8.51 ns
+     - 8.0 ns
+     - one ``core_clk`` period (``set_max_delay``)
+
+The reset's share of the period is derived in the floorplan description
+(Reset).
 
 IR drop split
 ~~~~~~~~~~~~~
