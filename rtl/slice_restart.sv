@@ -26,10 +26,10 @@ module slice_restart (
   state_t     state;
   logic [1:0] guard;
 
-  // The ram wrapper blocks functional access for three cycles after the bist
-  // enable falls, so the clear waits four to avoid losing its first words.
-  // The units stop for the whole bist run, but the status holds ready until
-  // the restart that ends the run, since software reads it as core ready.
+  // the ram wrapper blocks functional access for three cycles after the bist
+  // enable falls, so the clear waits four to avoid losing its first words
+  // the units stop for a whole bist run, but the ready status holds until the
+  // restart that ends it, since software reads it as core ready
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= GUARD;

@@ -806,8 +806,10 @@ module slice_control_tb;
     wait_idle("disabling both channels");
     bist_en = 1'b1;
     run_cycles(3);
-    if (sts_ready)
-      fail("ready held during bist");
+    if (dut.ready)
+      fail("units not stopped during bist");
+    if (!sts_ready)
+      fail("ready status dropped during bist");
     if (bist_fail !== 5'b00000)
       fail($sformatf("fail flags %b at bist start", bist_fail));
 
@@ -827,6 +829,8 @@ module slice_control_tb;
 
     bist_en = 1'b0;
     run_cycles(4);
+    if (sts_ready)
+      fail("ready status held into the restart after bist");
     if (bist_fail !== 5'b11111)
       fail("fail flags not held after bist");
 
