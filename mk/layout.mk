@@ -86,7 +86,7 @@ slice-abstract: $(SLICE_ABSTRACT)/demod_slice.lef
 # slice clock tree, routing and final layout
 # each stage starts from the database of the one before
 SLICE_DIR := $(LAYOUT_DIR)/demod_slice
-SLICE_CTS_SCRIPTS := $(CTS_SCRIPTS) $(addprefix flow/scripts/,slice_cts.tcl ram_clock_detach.tcl \
+SLICE_CTS_SCRIPTS := $(CTS_SCRIPTS) $(addprefix flow/scripts/,slice_cts.tcl ram_clock_detach.tcl clock_points.tcl channel_gates.tcl \
   ram_clock_schedule.tcl ram_input_buffers.tcl)
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_DIR)/placed.def $(SLICE_CTS_SCRIPTS)

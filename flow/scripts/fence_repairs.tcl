@@ -107,4 +107,5 @@ proc ram_slew_buffers {} {
     }
   }
   puts "ram inputs over the slew limit: $count buffers beside their pins"
+  return $count
 }

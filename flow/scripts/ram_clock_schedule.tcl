@@ -13,52 +13,7 @@ set lead $::env(RAM_CLOCK_LEAD)
 set window {0.5 0.8}
 set fanout 8
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-
-proc clock_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# nets behind buffers and an even number of inverters from a clock port
-proc free_clock_net { net ports } {
-  set inversions 0
-  while { 1 } {
-    set driver [clock_driver $net]
-    if { $driver eq "NULL" } {
-      set names [lmap bterm [$net getBTerms] { $bterm getName }]
-      return [expr { [llength $names] == 1 && [lindex $names 0] in $ports && $inversions % 2 == 0 }]
-    }
-    set cell [[[$driver getInst] getMaster] getName]
-    if { [string match "sg13g2_inv_*" $cell] } {
-      incr inversions
-    } elseif { ![string match "sg13g2_buf_*" $cell] } {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-proc arrival { iterm } {
-  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-}
-
-proc mean_arrival { iterms } {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr { $sum + [arrival $iterm] }]
-  }
-  return [expr { $sum / [llength $iterms] }]
-}
+source $::env(FLOW_SCRIPTS)/clock_points.tcl
 
 proc new_buffer { master name x y group } {
   set block [ord::get_db_block]
@@ -106,14 +61,8 @@ dict for { ram clock_pins } $rams {
   # fanout limit, the twelve nearest the lead that the branch needs
   set read [mean_arrival $read_clocks]
   set candidates {}
-  foreach net [$block getNets] {
-    set driver [clock_driver $net]
-    if { $driver eq "NULL" || [$net isDoNotTouch] || [llength [$net getITerms]] > $fanout
-         || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]
-         || ![free_clock_net $net $clock_ports] } {
-      continue
-    }
-    set early [expr { $read - [arrival $driver] }]
+  foreach net [free_clock_points $fanout] {
+    set early [expr { $read - [arrival [clock_driver $net]] }]
     if { $early >= $lead + 0.2 && $early <= $lead + 1.5 } {
       lappend candidates [list [expr { abs($early - $lead - 0.45) }] $net]
     }

@@ -1,9 +1,12 @@
-# reset trees
+# reset and bist trees
 # Placement buffers the reset nets for slew and fanout alone, and its repair
 # adds more buffers against crosstalk, which left the slice's reset 17 buffers
 # deep and 3.8 ns from its port to the far RAM channels. Every net that
 # reaches 64 or more asynchronous set and reset pins is therefore rebuilt
-# here, before that repair, as a tree of buffers placed by its loads.
+# here, before that repair, as a tree of buffers placed by its loads. The
+# slice's bist port registers drive every RAM wrapper in both strips, and the
+# setup repair strung them through chains of small inverters with up to
+# 1.8 ns of slew, so they get trees too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set fanout 8
@@ -159,11 +162,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-set index 0
+set trees {}
 dict for { net count } $counts {
-  if { $count < 64 } {
-    continue
+  if { $count >= 64 } {
+    dict set trees $net reset
   }
+}
+foreach inst [$block getInsts] {
+  if { [regexp {^bist_[a-z]+_q(\[[0-9]+\])?\$} [$inst getName]] } {
+    dict set trees [root_of [[$inst findITerm Q] getNet]] bist
+  }
+}
+
+set index 0
+dict for { net kind } $trees {
   lassign [loads_behind $net] loads buffers
   set driver [driver_of $net]
 
@@ -197,7 +209,7 @@ dict for { net count } $counts {
       if { [llength $cluster] == 1 } {
         lappend next [lindex $cluster 0]
       } else {
-        lappend next [cluster_buffer $cluster reset_tree_${index}_$level]
+        lappend next [cluster_buffer $cluster ${kind}_tree_${index}_$level]
       }
     }
     if { [llength $next] == [llength $nodes] } {
@@ -214,16 +226,19 @@ dict for { net count } $counts {
   } else {
     lassign [$driver getAvgXY] found x y
   }
-  cluster_buffer $nodes reset_tree_${index}_root [list $x $y]
+  cluster_buffer $nodes ${kind}_tree_${index}_root [list $x $y]
   incr level
 
-  # The repair would shrink these buffers and split their nets again, so the
-  # tree is dont-touch, but only once it stands, since buffers cannot be put
-  # in front of loads on a dont-touch net.
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    mark_tree $iterm
+  # The repair would shrink the reset buffers and split their nets again, so
+  # a reset tree is dont-touch, but only once it stands, since buffers cannot
+  # be put in front of loads on a dont-touch net. A bist tree stays open to
+  # the hold repair.
+  if { $kind eq "reset" } {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      mark_tree $iterm
+    }
   }
-  puts "reset tree: [$net getName], [llength $loads] loads, [llength $buffers] buffers removed, $level levels"
+  puts "$kind tree: [$net getName], [llength $loads] loads, [llength $buffers] buffers removed, $level levels"
   incr index
 }

@@ -7,12 +7,15 @@
 # 12% more capacitance and the fast one 12% less, as sign-off does. The
 # margins are smaller than behind the clock tree, since the wires are known,
 # but slew keeps a fifth of the limit in hand, since the RAMs' address pins
-# allow far less than the cells.
+# allow far less than the cells. Legalization can still throw a repair buffer
+# that serves a pin channel RAM and other loads out of the channel's fence,
+# about 500 um across the next RAM, so a fourth round checks the RAM inputs
+# on the final wires and buffers any that are still over.
 source $::env(FLOW_SCRIPTS)/fence_repairs.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set nominal $::env(RESULTS_DIR)/5_2_route_nominal.spef
 
-foreach round {1 2 3} {
+foreach round {1 2 3 4} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $nominal
   set file [open $nominal]
@@ -46,9 +49,16 @@ foreach round {1 2 3} {
   # the third round repairs slew alone, on the wires of the second round's
   # repairs
   global_route -start_incremental
-  repair_design -slew_margin 20
-  if { $round == 3 } {
-    ram_slew_buffers
+  if { $round < 4 } {
+    repair_design -slew_margin 20
+  }
+  set added 0
+  if { $round >= 3 } {
+    set added [ram_slew_buffers]
+  }
+  if { $round == 4 && $added == 0 } {
+    global_route -end_incremental
+    break
   }
   if { $round < 3 } {
     repair_timing -setup_margin 0.05 -hold_margin 0.05 -skip_pin_swap -skip_buffer_removal -verbose
