@@ -124,9 +124,10 @@ of the band above them: samples, configuration, test controls and scan
 inputs, the reset and the clock, scan outputs, BIST and status, and the byte
 outputs. The clock keeps two empty tracks of pitch on either side.
 
-The column holds logic as well as wiring. Holding it to 30% or 50% density,
-to keep it for wiring alone, pushed the equalizer into the logic region and
-spread its update adders, so that setup slack fell by 8 to 16 ns. The column
+The column holds logic as well as wiring. Holding it to 40% density, to keep
+it for wiring alone, emptied it, pushed the equalizer north and cut the
+placed setup slack from +1.04 to +0.39 ns (run place_slice_column_density,
+at 8.51 ns). The column
 is therefore left at the core's density, but for the routing lane below. The
 placer puts the equalizer's tap file and lanes in the west 450 um of the
 slice, from the column into the logic region.

@@ -366,12 +366,12 @@ ports.
      - run
    * - ``core_clk`` insertion, port to every slice flop, slow corner
      - 5.1 ns
-     - 2.999 ns (2.998 ns in 1.0)
-     - release_1_1, flat timing
+     - 3.102 ns (3.596 ns in 1.2.1)
+     - release_1_3, flat timing
    * - ``core_clk`` skew over the slice flops
      - 0.7 ns
-     - 0.320 ns
-     - release_1_1, flat timing
+     - 0.529 ns (0.567 ns in 1.2.1)
+     - release_1_3, flat timing
 
 Port budgets
 ~~~~~~~~~~~~
