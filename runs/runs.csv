@@ -91,3 +91,12 @@ ci_111628a,2026-12-24,111628a,demod,place,,,,,,,,".ci/run in a clean clone with 
 drc_extra_top_1_2_1,2026-12-24,9a15f84,demod,signoff,,,,,0,,,"signoff run -j 4 signoff/demod.toml --only drc outside a release, in the clone of release_1_2_1 with its slice report, so demod_slice a black box as at the release: PASS, 862 rules (590 at the release), 0 markers in every table and extra rule file, 5,722 s, under 1.5 GB a KLayout process; extra rule file 4 (latch-up) took 5,129 s"
 drc_extra_slice_release_1_2_1,2026-12-24,9a15f84,demod_slice,signoff,,,,,0,,,"signoff run -j 4 signoff/demod_slice.toml --only drc outside a release, in the clone of release_1_2_1 on its slice GDS, the RAM macro a black box: PASS, 862 rules, 0 markers in every table and extra rule file, 2,999 s, 2.4 GB at most a KLayout process"
 ci_5ba0015,2026-12-24,5ba0015,demod,place,,,,,,,,".ci/run in a clean clone with an empty home folder: 8 passed, 0 failed, 26 minutes on an idle machine"
+flat_1_2_1_at_8_0,2026-12-24,4c395ac,demod,final,-0.001,,0.060,,,,,"make flat-timing (func) with the constraints at 8.0 ns on the routed views of the release_1_2_1 build (layouts of 1.2): setup -0.001 ns on u_slice1/bist_read_q to u_slice1/u_dint_ram2.u_bist_gate (the BIST enable net, inverters of 1.7 ns slew), hold +0.158 slow and +0.060 fast, skew 0.567 ns, insertion 3.596 ns"
+slice_base80,2026-12-24,a16f1e1,demod_slice,signoff,0.383,,0.065,,,,,"Slice laid out from synthesis at 8.0 ns with the flow of 1.2.1, signoff --only slack,electrical and --only clocks: setup +0.383 ns (u_dfe.phase to u_dfe.terms, the lane terms), tap update +0.62, BIST gate +0.45 (bist_write_q through sg13g2_inv_1 of 1.76 ns slew); clocks FAIL: u_dint_ram1's BIST gate flops 1.05 ns after the mean and 224 ps of clock slew, slice skew 1.137 ns"
+slice_channel_gates_1,2026-12-24,a16f1e1+,demod_slice,signoff,0.417,,0.052,,,,,"Channel gates' tree buffers joined their fence and each gate was hung from a balanced tree point before legalization: clocks PASS (slice skew 0.508 ns, slew 70 ps) but electrical FAIL on u_dint_ram1 A_BM[56:57] (0.80 ns against 0.595), a repair buffer thrown 521 um out of the pin channel fence by legalization in the last routed round"
+slice_channel_gates_2,2026-12-24,a16f1e1+,demod_slice,signoff,0.232,,0.071,,,,,"The same with BIST port trees: the gates were balanced on arrivals from before the buffers were legalized into the channel, which brought the read data flops about 0.3 ns early (CTS log 1.69 to 2.13 ns); setup +0.232 ns, slice skew 0.488 ns"
+slice_channel_gates_3,2026-12-24,63c92eb,demod_slice,signoff,0.346,,0.063,,,,,"Buffers legalized into the channel first, then each gate balanced, with BIST trees and the fourth routed round: slack, electrical and clocks PASS, setup +0.346 ns (a BIST collar's gate enable), lane terms +0.383, tap update +0.754, BIST gate +1.458, slice skew 0.371 ns, clock slew 125 ps; this layout is the build of 63c92eb"
+flat_1_3,2026-12-24,63c92eb,demod,final,0.299,,0.059,,,,,"make flat-timing on the routed views of 63c92eb's build: setup +0.299 ns on u_slice1/u_dfe.phase[3] to u_slice1/u_dfe.terms[70], hold +0.151 slow and +0.059 fast, skew 0.529 ns and insertion 3.102 ns at slow (earliest a BIST collar flop of u_slice2 at 2.574, latest a trellis metric flop of u_slice1 at 3.102, make clock-paths)"
+record_1_3,2026-12-24,28bb8a4,demod_slice,signoff,0.346,0.00,0.063,,0,559352,29002,"Sources of the release commit on the build of 63c92eb: signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc, then signoff run --release of the slice on the same build: SIGNOFF PASS, 30 checks, record 18 of 18, mutants 27 of 30 and 19 of 20, lines 99.73% and branches 98.16%, 22.38 mW; testbench 73 s (note)"
+record_1_3,2026-12-24,28bb8a4,demod,signoff,0.393,0.00,0.052,,,323297,12030,"Same build: signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc of the top wrote its own logic's 25.39 mW alone, since the slice had only a partial run; once the slice had passed, --record --only power gave 114.91 mW with the four slices. Setup +0.393 ns on rs_ready into the merge's output registers"
+own_checks_1_3,2026-12-24,28bb8a4,demod,final,,,,,,,,"make scan-shift reset-sim floorplan-check on the build of 63c92eb: SCAN PASS at both levels (4,292 and 20,446 flops), RESET PASS, floorplan check 0 failed (55.9% and 57.0% utilization)"
