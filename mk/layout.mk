@@ -218,7 +218,7 @@ layout-images: $(LAYOUT_DIR)/demod_slice/placed.def $(LAYOUT_DIR)/demod/placed.d
 	for level in demod_slice demod; do \
 	  QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(LAYOUT_DIR)/xdg) \
 	  $(call flow,$$level) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(abspath flow/scripts/write_images.tcl) \
-	    RUN_LOG_NAME_STEM=images IMAGE_DEF=$(abspath $(LAYOUT_DIR))/$$level/placed.def \
+	    RUN_LOG_NAME_STEM=images IMAGE_DEF=$(abspath $(LAYOUT_DIR))/$$level/placed.def IMAGE_ROUTED=0 \
 	    IMAGE_WIDTH=$$( [ $$level = demod ] && echo 1600 || echo 700 ) \
 	    IMAGE_HIDDEN_LAYERS="$$( [ $$level = demod ] && echo Metal5 TopMetal1 )" \
 	    IMAGE_FILE=$(abspath doc/images)/$$level.png \
