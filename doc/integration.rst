@@ -23,8 +23,9 @@ and the power figures of the run. On the build of run release_29990f2 the
 whole target took 8.6 minutes, 6.9 of them in the activity run (run
 handoff_release). For 1.1 it took 6.1 minutes in the clone of run release_1_1
 (run handoff_1_1), and for 1.2 10.8 minutes in the clone of run release_1_2
-(run handoff_1_2), and for 1.2.1 11.6 minutes in the clone of run
-release_1_2_1 (run handoff_1_2_1).
+(run handoff_1_2), for 1.2.1 11.6 minutes in the clone of run
+release_1_2_1 (run handoff_1_2_1), and for 1.3 13.8 minutes in the clone of
+run release_1_3 (run handoff_1_3).
 
 .. list-table::
    :header-rows: 1
@@ -202,10 +203,10 @@ Sign-off's IR runs feed the six taps of each net as ideal sources.
 At the sign-off power of 107.49 mW of release 1.2 the block draws
 90 mA from 1.2 V, and 112 mA at 1.25 times (106 mA and 133 mA in 1.1).
 Release 1.3 runs the same workload at 8.0 ns, which raises its power by
-8.51/8.0 = 1.064 (Power-virus activity). Its static drops grow with it, so
-both levels are expected at about 3.2 mV on VDD at a slice cell against
-24 mV, with about 95 mA drawn and 119 mA at 1.25 times. These are estimates
-from the figures of 1.2.
+8.51/8.0 = 1.064 (Power-virus activity). At its sign-off power of 114.91 mW
+the block draws 96 mA, and 120 mA at 1.25 times, where both levels together
+drop 3.30 mV on VDD and rise 2.67 mV on VSS at a slice cell against 24 mV
+(run hot_spots_1_3).
 
 Power-virus activity
 ~~~~~~~~~~~~~~~~~~~~
@@ -247,8 +248,8 @@ cycles then hold the same segments and switches, and every dynamic term of
 the power grows by 8.51/8.0 = 1.064. Release 1.3 therefore holds the power
 goals of 1.2 (22.0 mW a slice and 113.0 mW for the top with its slices, at
 117.5 MHz) as energy a cycle, 23.4 mW and 120.2 mW at 125 MHz. From the
-sign-off power of 1.2 it is expected at about 22.17 mW and 114.4 mW, an
-estimate that no run has made.
+sign-off power of 1.2 it was expected at about 22.17 mW and 114.4 mW; the
+release run of 1.3 gave 22.38 mW and 114.91 mW (run release_1_3).
 
 ``demod.saif`` is rooted at ``demod`` and ``demod_slice.saif`` at
 ``demod_slice``, which is ``u_slice0`` (channels 0 and 1) with the instance
@@ -265,7 +266,15 @@ below 95% of the cell pins annotated.
      - demod_slice
      - demod
      - run
-   * - both routed netlists of 1.2.1, one segment period (the folder's files)
+   * - sign-off power of 1.3 at 125 MHz, each level on its own workload run
+     - 22.38 mW
+     - 114.91 mW, each slice at its own run's power
+     - release_1_3
+   * - both routed netlists of 1.3 at 125 MHz, one segment period (the folder's files)
+     - 21.73 mW
+     - 112.15 mW, slices 21.73 to 21.77 mW
+     - handoff_1_3
+   * - both routed netlists of 1.2.1, one segment period
      - 20.17 mW
      - 104.72 mW, slices 20.17 to 20.21 mW
      - handoff_1_2_1

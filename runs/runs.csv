@@ -100,3 +100,10 @@ flat_1_3,2026-12-24,63c92eb,demod,final,0.299,,0.059,,,,,"make flat-timing on th
 record_1_3,2026-12-24,28bb8a4,demod_slice,signoff,0.346,0.00,0.063,,0,559352,29002,"Sources of the release commit on the build of 63c92eb: signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc, then signoff run --release of the slice on the same build: SIGNOFF PASS, 30 checks, record 18 of 18, mutants 27 of 30 and 19 of 20, lines 99.73% and branches 98.16%, 22.38 mW; testbench 73 s (note)"
 record_1_3,2026-12-24,28bb8a4,demod,signoff,0.393,0.00,0.052,,,323297,12030,"Same build: signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc of the top wrote its own logic's 25.39 mW alone, since the slice had only a partial run; once the slice had passed, --record --only power gave 114.91 mW with the four slices. Setup +0.393 ns on rs_ready into the merge's output registers"
 own_checks_1_3,2026-12-24,28bb8a4,demod,final,,,,,,,,"make scan-shift reset-sim floorplan-check on the build of 63c92eb: SCAN PASS at both levels (4,292 and 20,446 flops), RESET PASS, floorplan check 0 failed (55.9% and 57.0% utilization)"
+ci_38a6fe4,2026-12-24,38a6fe4,demod,place,,,,,,,,".ci/run in a clean clone with an empty home folder: 8 passed, 0 failed, about 29 minutes beside the release run"
+release_1_3,2026-12-24,38a6fe4,demod_slice,signoff,0.346,0.00,0.063,,0,559352,29002,"Release 1.3, make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 from a clean clone: SIGNOFF PASS, 29 checks, record 18 of 18, mutants 27 of 30 and 19 of 20, 22.38 mW at 125 MHz; DEF e73c8bc1... as record_1_3"
+release_1_3,2026-12-24,38a6fe4,demod,signoff,0.393,0.00,0.052,,0,323297,12030,"Same run: SIGNOFF PASS, 30 checks, levels, goals and record 19 of 19 pass, mutants 27 of 30 and 18 of 20, 114.91 mW; every own check passes (flat setup +0.299, fast hold +0.059, skew 0.529 ns, insertion 3.102 ns, floorplan 55.9% and 57.0%, antennas 0 markers, current density 0.347); DEF 59c06ca8...; 6,303 s, exit 0"
+hot_spots_1_3,2026-12-24,38a6fe4,demod,final,,,,,,,,"make hot-spots, make ir-maps and make layout-images-routed in the clone of release_1_3: combined drop at 1.25 times 3.300 mV VDD (0.275%) and 2.668 mV VSS, current density at most 0.347 of the limit, slice power density worst bin 201.8 mW/mm2 (17.5 times the average)"
+handoff_1_3,2026-12-24,38a6fe4,demod,final,,,,,,,,"make handoff in the clone of release_1_3: bench PASS on both routed netlists (0 byte errors), one segment period at 125 MHz 21.73 mW slice and 112.15 mW top, 99.1% and 99.5% of pins annotated; 825 s"
+drc_extra_slice_1_3,2026-12-24,63c92eb,demod_slice,signoff,,,,,0,,,"signoff run -j 3 signoff/demod_slice.toml --only drc outside a release on the build of 63c92eb (DEF as release_1_3): PASS, 862 rules, 0 markers, 3,554 s, the RAM a black box"
+drc_extra_top_1_3,2026-12-24,63c92eb,demod,signoff,,,,,0,,,"signoff run -j 4 signoff/demod.toml --only drc outside a release on the same build, demod_slice a black box on its passing report: PASS, 862 rules, 0 markers, 6,217 s"
