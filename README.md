@@ -1,14 +1,15 @@
 # demod
 
-`demod` is an eight-channel ATSC 8-VSB equalizer and trellis decoder for the receive ASIC of a cable headend transcoder, built in IHP SG13G2 at 117.5 MHz (8.51 ns). Four hardened slices (`demod_slice`, instances `u_slice0` to `u_slice3`) each time-share one decision-feedback equalizer (24 feedforward and 48 feedback taps, sign-error LMS, six lanes) and one 4-state trellis decoder between two channels, followed by a 52-branch convolutional deinterleaver for each channel. The top holds the input distribution, the AHB-Lite register file, the byte merge onto one valid/ready link to the Reed-Solomon decoder and the memory BIST controller. There are 20 SRAMs, five in each slice.
+`demod` is an eight-channel ATSC 8-VSB equalizer and trellis decoder for the receive ASIC of a cable headend transcoder, built in IHP SG13G2 at 117.5 MHz (8.51 ns), with a speed grade at 125 MHz (8.0 ns). Four hardened slices (`demod_slice`, instances `u_slice0` to `u_slice3`) each time-share one decision-feedback equalizer (24 feedforward and 48 feedback taps, sign-error LMS, six lanes) and one 4-state trellis decoder between two channels, followed by a 52-branch convolutional deinterleaver for each channel. The top holds the input distribution, the AHB-Lite register file, the byte merge onto one valid/ready link to the Reed-Solomon decoder and the memory BIST controller. There are 20 SRAMs, five in each slice.
 
 <img src="doc/images/demod_routed.png" width="480" alt="routed top: four slices in a row under the band of top logic">
 
-This is release 1.2.1 of the block, commit 9a15f84: release 1.2 signed off at its release bars on the same layouts. Its final DEFs are byte for byte those of release 1.2 (MD5 d2cd9b05a33b2688e41f379763832fcf slice, 544e2ea65de365defdb4f8a8f1267bfb top), and the RTL and flow give the same netlists and layouts. What changed is verification: the testbench puts stuck bits into the RAMs through the RAM's simulation model and has memory BIST name the failing RAMs (the testbench's run `mbist_faults`), so the slice's mutant draw reaches its bar with the testbench alone; an assertion in the tap file holds the update cycle and the context chain word apart in every run (design review DR-47), and the flat clock skew of 1.2 is traced to its cause (run record `flat_skew_1_2`). Release 1.2 keeps the function, ports and outline of release 1.1 and takes power out of the slice: each of the equalizer's four tap groups stands in a bank of its own, clocked only in the cycle that updates it and in a context chain word, and 252 other flops that hold their value most of the time stand behind clock gates (specification, Tap banks and Clock gating). The slice's workload power falls from 25.85 to 20.84 mW. The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It lays out both levels to GDS, signs off `signoff/demod_slice.toml` and `signoff/demod.toml`, and runs the project's own checks on the routed netlists. In run `release_1_2_1` both levels passed every check (SIGNOFF PASS) and every own check, with `signoff/pending` empty, and the final DEFs were those of 1.2.
+This is release 1.3 of the block, commit 38a6fe4, a 125 MHz speed grade: `core_clk` runs at 8.0 ns in `func` and `mbist` at both levels, with the function, ports, pin order, outline, RAMs and every other target of release 1.2.1 unchanged. Setup at 8.0 ns covers the 117.5 MHz part, since every setup path only gains at 8.51 ns and hold does not depend on the period. Both levels are laid out again from synthesis. The clock gates of the RAMs in the pin channels keep their tree buffers in the channel and hang from a balanced point of the tree, and the slice's BIST port registers drive buffer trees placed by their loads (run record `speed_grade_1_3`). The slices also hold their ready status through a BIST run, which earlier releases dropped (known problem below). The release run is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (the layout at its default of eight threads, at which the recorded figures were made). It lays out both levels to GDS, signs off `signoff/demod_slice.toml` and `signoff/demod.toml`, and runs the project's own checks on the routed netlists. In run `release_1_3` both levels passed every check at 8.0 ns (SIGNOFF PASS) and every own check, with `signoff/pending` empty, and the kit's extra DRC rules found no marker in either GDS (runs `drc_extra_slice_1_3` and `drc_extra_top_1_3`).
 
 | release | commit | release run | built by | change |
 |---|---|---|---|---|
-| 1.2.1 | 9a15f84 | `release_1_2_1` | `make signoff SIGNOFF_FLAGS=--release`, `make handoff` | release 1.2 signed off at its release bars: RAM faults in the testbench, the DR-47 assertion, the skew traced; layouts of 1.2 byte for byte |
+| 1.3 | 38a6fe4 | `release_1_3` | `make signoff SIGNOFF_FLAGS=--release`, `make handoff` | 125 MHz speed grade, laid out again; ready status held through a BIST run |
+| 1.2.1 | 9a15f84 | `release_1_2_1` | the same commands in a clean checkout of 9a15f84; `make handoff` there hands off 1.2.1 | release 1.2 signed off at its release bars: RAM faults in the testbench, the DR-47 assertion, the skew traced; layouts of 1.2 byte for byte |
 | 1.2 | b99eecc | `release_1_2` | the same commands in a clean checkout of b99eecc; `make handoff` there hands off 1.2 | tap banks and clock gating, power 20.84 mW a slice |
 | 1.1 | 4755ce4 | `release_1_1` | the same commands in a clean checkout of 4755ce4; `make handoff` there hands off 1.1 | tap update rounded to nearest, made as a functional ECO on the layouts of 1.0 |
 | 1.0 | d282891 | `release_1_0` | the same commands in a clean checkout of d282891 | first release |
@@ -17,62 +18,66 @@ This is release 1.2.1 of the block, commit 9a15f84: release 1.2 signed off at it
 
 Figures name the run and commit that gave them. Runs are listed in `runs/runs.csv`, and the main sign-off figures in `runs/signoff.csv`.
 
-| target | specification | release 1.2.1, on the layouts of 1.2 | release 1.1 | release 1.0 |
+| target | specification | release 1.3, at 8.0 ns | release 1.2.1, at 8.51 ns | release 1.1 |
 |---|---|---|---|---|
-| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 8.51 ns | +0.656 ns slice, +0.991 ns top, extracted | +0.344 ns slice, +0.998 ns top | +0.805 ns slice, +0.998 ns top |
-| hold, both corners, every mode | met | +0.066 ns slice, +0.117 ns top; +0.060 ns flat across both levels | +0.075 ns, +0.103 ns; +0.073 ns flat | +0.074 ns, +0.103 ns; +0.073 ns flat |
+| core clock setup, slow corner, 5% OCV, 0.255 ns uncertainty | 117.5 MHz (8.51 ns); speed grade 125 MHz (8.0 ns) | +0.346 ns slice, +0.393 ns top, extracted; +0.299 ns flat across both levels | +0.656 ns slice, +0.991 ns top; +0.509 ns flat | +0.344 ns slice, +0.998 ns top |
+| hold, both corners, every mode | met | +0.063 ns slice, +0.052 ns top; +0.059 ns flat | +0.066 ns, +0.117 ns; +0.060 ns flat | +0.075 ns, +0.103 ns; +0.073 ns flat |
 | fabric clock, scan clock | 10.0 ns, 40.0 ns | met in every mode at both corners | met | met |
-| throughput, every channel | at least 10,762 ksymbol/s | 10,793 ksymbol/s with inputs at that rate and no overflow | 10,793 ksymbol/s | 10,793 ksymbol/s |
+| throughput, every channel | at least 10,762 ksymbol/s | 11,483 ksymbol/s, the workload paced in cycles as in 1.2.1 and so compressed in time, with no overflow | 10,793 ksymbol/s | 10,793 ksymbol/s |
 | context switch | at most 100 cycles | 77 cycles | 77 cycles | 77 cycles |
-| core clock tree, top input to slice flops | skew 0.7 ns, insertion 5.1 ns | skew 0.567 ns, insertion 3.596 ns (slow corner) | 0.320 ns, 2.999 ns | 0.320 ns, 2.998 ns |
-| static IR drop, both levels at a slice cell | 2% (24 mV) at 1.25 times the power-virus power | 3.01 mV (0.25%) VDD, 2.52 mV VSS, the slice's worst and the top's worst joint added | 3.90 mV (0.32%) VDD, 3.29 mV VSS | 3.77 mV VDD, 3.26 mV VSS |
-| grid current density | the PDK's DC limits | at most 0.33 of the limit (a cell's Metal1 supply pin) | 0.29 | 0.29 |
+| core clock tree, top input to slice flops | skew 0.7 ns, insertion 5.1 ns | skew 0.529 ns, insertion 3.102 ns (slow corner) | 0.567 ns, 3.596 ns | 0.320 ns, 2.999 ns |
+| static IR drop, both levels at a slice cell | 2% (24 mV) at 1.25 times the power-virus power | 3.30 mV (0.28%) VDD, 2.67 mV VSS, the slice's worst and the top's worst joint added | 3.01 mV (0.25%) VDD, 2.52 mV VSS | 3.90 mV (0.32%) VDD, 3.29 mV VSS |
+| grid current density | the PDK's DC limits | at most 0.35 of the limit (a cell's Metal1 supply pin) | 0.33 | 0.29 |
 | antennas, the kit's deck made stricter | no marker | 0 markers in both GDS files | 0 markers | 0 markers |
-| power of the workload (power virus) | slice at most 22.0 mW, top with its slices at most 113.0 mW (goals of release 1.2) | slice 20.84 mW, top 107.49 mW with the four slices (24.12 mW in its own logic) | 25.85 mW, 127.45 mW | 25.46 mW, 125.89 mW |
-| cells, slice | 17,000 planned, 34,000 ceiling | 28,590 cells from synthesis | 25,588 | 25,291 |
-| cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,001 cells from synthesis | 12,001 | 12,001 |
-| placed cells in the slice | 53% of the area that the RAMs leave, within 3 points | 55.4% | | 53.1% routed |
+| power of the workload (power virus) | 1.2's goals as energy a cycle: slice at most 23.4 mW, top with its slices at most 120.2 mW at 125 MHz (22.0 and 113.0 mW at 117.5 MHz) | slice 22.38 mW, top 114.91 mW with the four slices (25.39 mW in its own logic) | 20.84 mW, 107.49 mW | 25.85 mW, 127.45 mW |
+| cells, slice | 17,000 planned, 34,000 ceiling | 29,002 cells from synthesis | 28,590 | 25,588 |
+| cells, top's own logic | 13,000 planned, 26,000 ceiling | 12,030 cells from synthesis | 12,001 | 12,001 |
+| placed cells in the slice | 53% of the area that the RAMs leave, within 3 points | 55.9% | 55.4% | |
 | outline | 2:1, fixed at RTL freeze | die 4,147.20 x 2,062.62 um (8.554 mm2, 2.01:1), slices 1,016.64 x 1,912.68 um, channels 20.16 um | the same | the same |
-| testbench | passes, with mutants and coverage at sign-off's bars | 12 of 12 runs pass; mutants with the testbench alone 27 of 30 and 20 of 20 in the slice, 27 of 30 and 18 of 20 in the top (release 1.2: 25 of 30 and 19 of 20 in the slice, under the bar of 85%) | 12 of 12; 27 of 30 and 19 of 20, 28 of 30 and 18 of 20 | the same as 1.1 |
-| tap update | rounded to nearest, ties away from zero | held at every sample, reference and shift in the tap file and the model | the same | floor rounding |
+| testbench | passes, with mutants and coverage at sign-off's bars | 12 of 12 runs pass; mutants with the testbench alone 27 of 30 and 19 of 20 in the slice, 27 of 30 and 18 of 20 in the top | 12 of 12; 27 of 30 and 20 of 20, 27 of 30 and 18 of 20 | 12 of 12; 27 of 30 and 19 of 20, 28 of 30 and 18 of 20 |
+| tap update | rounded to nearest, ties away from zero | held at every sample, reference and shift in the tap file and the model | the same | the same |
 | training sequence, trellis interleave | the standard's | PN511 held to the standard's first 28 symbols, period and ones; interleave held to six figures of the rule | the same | the same |
 
-Release 1.2.1's figures come from run `release_1_2_1`, the IR drop and current density from `hot_spots_1_2_1` on its build. Each equals release 1.2's (runs `release_1_2` and `hot_spots_1_2`) but the testbench's. Release 1.1's come from `release_1_1`, 1.0's from `release_1_0`.
+Release 1.3's figures come from run `release_1_3`, the flat figures from its own checks, the IR drop and current density from `hot_spots_1_3` in its clone, and the worst paths and clock paths are in run record `speed_grade_1_3`. Release 1.2.1's come from `release_1_2_1` and `hot_spots_1_2_1` (the layouts of 1.2), 1.1's from `release_1_1`. Release 1.0's are in run record `release_1_0`.
+
+### Known problem of releases 1.0 to 1.2.1
+
+In releases 1.0 to 1.2.1 the slices drop their ready status for the whole of a BIST run. Once the status vector has crossed to the fabric clock, a few microseconds after the start, `STATUS.CORE_READY` reads 0 and every write to `CFG_c` is answered with ERROR and changes nothing, also one that leaves ENABLE at 0. The interface description keeps `CORE_READY` high through the run and answers such a write with OKAY. Software on those releases must write no `CFG_c` while `BIST_STATUS.BUSY` is set: configure the channels before the start or after DONE. Release 1.3 keeps the status high until the restart that ends the run (design review SG-4, unit bench `bist_cfg`).
 
 ### Power of the slice
 
-Sums of sign-off's per-instance power table of the workload run (run record `power_1_2`, `scripts/power_table.py`).
+Sums of sign-off's per-instance power table of the workload run (run records `power_1_2` and `speed_grade_1_3`, `scripts/power_table.py`). The 1.3 figures are at 125 MHz, where the workload is the 1.2.1 run compressed in time and every dynamic term grows by 8.51/8.0 = 1.064 (design review SG-1).
 
-| class | 1.1 mW | 1.2 mW |
-|---|---|---|
-| flops | 12.03 | 7.35 |
-| clock gates | 0.09 | 0.16 |
-| clock buffers | 4.31 | 3.06 |
-| other logic | 5.56 | 6.44 |
-| RAMs | 3.83 | 3.83 |
-| total | 25.83 | 20.84 |
+| class | 1.1 mW | 1.2 mW | 1.3 mW |
+|---|---|---|---|
+| flops | 12.03 | 7.35 | 7.84 |
+| clock gates | 0.09 | 0.16 | 0.17 |
+| clock buffers | 4.31 | 3.06 | 3.34 |
+| other logic | 5.56 | 6.44 | 6.96 |
+| RAMs | 3.83 | 3.83 | 4.08 |
+| total | 25.83 | 20.84 | 22.38 |
 
 <img src="doc/images/power_demod_slice.png" width="240" alt="power density of the slice at the workload, 20 um bins, the logic region west of the RAM strips">
 
-The tap file's flops fell from 5.80 to 2.31 mW. The read and update selections of the banks add about 0.9 mW of logic. 96.2% of the slice's flops stand behind a clock gate, against 89.8% in 1.1. The slice's worst power bin, 213.4 mW/mm2 at 19.9 times the average, is 71% one leaf buffer of the clock tree (`sg13g2_buf_16`, 60.6 uW), which drives the read gates of `u_dint_ram1` and `u_ibuf_ram` and the clock tap buffers of `u_ibuf_ram` and `u_dint_ram0`, and 27% the tap buffer of `u_ibuf_ram` beside it, which the density report counts under that RAM by its name (run record `flat_skew_1_2`, Power hot spot).
+Release 1.3 lies 0.21 mW above 1.2 times 1.064, 0.08 mW in the clock buffers and 0.11 mW in other logic, which holds the hold buffers. In 1.2 the tap file's flops fell from 5.80 to 2.31 mW. The read and update selections of the banks add about 0.9 mW of logic. 96.2% of the slice's flops stand behind a clock gate, against 89.8% in 1.1. In 1.3 the slice's worst power bin is 201.8 mW/mm2, 17.5 times the average (run `hot_spots_1_3`). In 1.2 it was 213.4 mW/mm2 at 19.9 times the average, 71% one leaf buffer of the clock tree (`sg13g2_buf_16`, 60.6 uW), which drives the read gates of `u_dint_ram1` and `u_ibuf_ram` and the clock tap buffers of `u_ibuf_ram` and `u_dint_ram0`, and 27% the tap buffer of `u_ibuf_ram` beside it, which the density report counts under that RAM by its name (run record `flat_skew_1_2`, Power hot spot).
 
 The slice is 68% over its planned size, because the tap file, lanes, selections and context chain of the equalizer alone take about 17,000 cells. It is neither padded nor cut, and the outline is derived from the real size in the floorplan description.
 
 ## Closed and open
 
-Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32). Release 1.2 closes the slice's power: 20.84 mW against the goal of 22.0 mW, and 107.49 mW for the top with its slices against 113.0 mW (run `power_1_2`, design review DR-33 to DR-47). Release 1.2.1 closes what 1.2 left open on the same layouts: the slice's mutants reach the bar at a release with the testbench alone (27 of 30 and 20 of 20, run `release_1_2_1`), the update cycle and the chain word are held apart in every run of the testbench (DR-47), the skew's cause is traced (run record `flat_skew_1_2`), and the kit's extra DRC rules on the top of 1.2 find no marker, at the top (862 rules, 0 markers, run `drc_extra_top_1_2_1`) or in the slice (run `drc_extra_slice_release_1_2_1`, also 0), both on the release build (run record `release_1_2_1`).
+Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32). Release 1.2 closes the slice's power: 20.84 mW against the goal of 22.0 mW, and 107.49 mW for the top with its slices against 113.0 mW (run `power_1_2`, design review DR-33 to DR-47). Release 1.2.1 closes what 1.2 left open on the same layouts: the slice's mutants reach the bar at a release with the testbench alone (27 of 30 and 20 of 20, run `release_1_2_1`), the update cycle and the chain word are held apart in every run of the testbench (DR-47), the skew's cause is traced (run record `flat_skew_1_2`), and the kit's extra DRC rules on the top of 1.2 find no marker, at the top (862 rules, 0 markers, run `drc_extra_top_1_2_1`) or in the slice (run `drc_extra_slice_release_1_2_1`, also 0), both on the release build (run record `release_1_2_1`). Release 1.3 closes the 125 MHz grade: `core_clk` at 8.0 ns at both levels and flat, the flat skew fix of run record `flat_skew_1_2` applied, the BIST enable nets buffered, and the ready status held through a BIST run as the interface description specifies (design review SG-1 to SG-4, run record `speed_grade_1_3`).
 
 | open item | best figure | cause |
 |---|---|---|
 | the interleave against the standard's printed table | the rule agrees with an open implementation of the standard's transmitter over 12 segments | the printed table was not at hand |
 | PN511 beyond its first 28 symbols | first 28 symbols, period 511 and 256 ones agree | the rest of the printed sequence was not at hand |
 | port budgets between the levels | met at each level's own sign-off | flat timing judges paths between registers only |
-| slice size | 28,590 cells against 17,000 planned | the equalizer's tap file, lanes and the banks' selections |
-| clock skew, top input to slice flops | 0.567 ns against 0.7 ns (0.320 ns in 1.1) | within the limit, and traced (run record `flat_skew_1_2`): the latest flop is behind the read gate of a channel RAM, whose gate stands in the pin-channel fence while its tree buffers stand outside, and came 0.28 ns later than the tree builder planned; the earliest are the 660 free-running flops. The fix, tree buffers of a channel gate in its fence and the gate moved to a balanced point of the tree, is for a next layout (about 0.34 ns expected, an estimate) and was not applied, since 1.2.1 keeps the layouts of 1.2 |
+| slice size | 29,002 cells against 17,000 planned | the equalizer's tap file, lanes and the banks' selections |
+| clock skew, top input to slice flops | 0.529 ns against 0.7 ns (0.567 ns in 1.2.1, 0.34 ns estimated for the fix) | within the limit. The channel RAMs' gates no longer set the late end (run record `speed_grade_1_3`). The tree builder's own balance of the 71 gates against the free branches now sets both ends, the BIST collars' gated flops early and the trellis metric gates late, 0.430 ns in every slice, and the flat worst path loses only 0.047 ns to it |
 | metal density | not checked | sign-off's DRC leaves density out, at a release and outside one; the block has no metal fill, which chip integration adds |
 | RC corners | the kit's nominal extraction, its capacitance scaled by 1.12 and 0.88 | the kit's RC deck has no max or min corner |
 | glitch power | left out | sign-off's activity comes from a run without cell delays |
-| testbench time | 66 s (slice) and 82 s (top) for all runs in the release run, against the 40 s that sign-off asks for | a note, not a failure; the bench of 1.2 took 67 s on the same machine, and the multipath run, half the time, keeps every check that it made (testbench description, Results) |
+| testbench time | 89 s (slice) and 80 s (top) for all runs in the release run of 1.3, on a shared machine, against the 40 s that sign-off asks for | a note, not a failure; the multipath run, about half the time, keeps every check that it made (testbench description, Results) |
 
 <img src="doc/images/demod_slice_routed.png" width="240" alt="routed slice: RAM strips to the east, logic between them and in the west column">
 
@@ -94,7 +99,7 @@ The checkout builds with the installed tools alone. `tools/README.rst` names the
 | `make eco-sources` | for a functional ECO, the patches of `eco/` applied to a copy in `build/eco/src` (the main line holds none) |
 | `make eco-synth`, `make eco-equiv`, `make eco-slice`, `make eco` | synthesis of the patched slice and its proof, the ECO of the routed slice and the views of both levels, as release 1.1 was made |
 | `make handoff` | the hand-off folder of the checkout's release: both levels' GDS (the top with its slices merged), LEF, Liberty at slow, typical and fast, netlists, SPEF at both corners, a flat SDC for each mode, and the power-virus activity (integration notes) |
-| `make unit` | the unit benches, among them `pn511`, `trellis_order`, `tap_rounding` and `tap_banks` |
+| `make unit` | the unit benches, among them `pn511`, `trellis_order`, `tap_rounding`, `tap_banks` and `bist_cfg` |
 | `make antenna-strict`, `make hot-spots`, `make ir-maps` | the stricter antenna deck, the hot-spot figures, the IR maps |
 | `make layout-images-routed` | pictures of both routed levels |
 | `make ci` | the integration set, as `.ci/run` calls it |
