@@ -401,13 +401,9 @@ the slice clock pins see the clock about 2.1 ns before the band's flops.
 The fabric tree (``hclk``) is much shorter, and in scan capture and shift
 both trees hang on ``scan_clk`` behind their clock muxes, so a delay line of
 buffers is put behind the fabric clock mux until the mean arrivals behind
-the two muxes meet (flow/scripts/top_clock_balance.tcl). In capture the raw
-``core_rst_n`` then reaches the fabric's ``reset_sync`` ahead of its clock,
-and the removal check there is not seen by the flow, which repairs the
-functional mode, where that path is a crossing. A delay cell therefore
-stands in front of that ``reset_sync``, on the pins that the port reaches
-through its test-mode reset select. Every scan input of the top gets a
-buffer at its pin, since the chains of the slices start at slice pins.
+the two muxes meet (flow/scripts/top_clock_balance.tcl). Every scan input
+of the top gets a buffer at its pin, since the chains of the slices start at
+slice pins.
 
 Results
 ~~~~~~~

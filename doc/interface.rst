@@ -13,7 +13,8 @@ slices hold ``sts_ready`` high through a BIST run, which releases 1.0 to
 1.2.1 dropped for the whole run. Release 1.4 changes no port or register.
 Its decoder follows the standard's trellis code, no byte is dropped under
 the link's rule, and the register file's reset asserts just after an
-``hclk`` edge.
+``hclk`` edge. Release 1.5 clears the register file synchronously, one
+``hclk`` edge later, so that the AHB outputs change only at ``hclk`` edges.
 
 Top ports
 ---------
@@ -313,7 +314,7 @@ Resets
    * - event
      - what is seen
    * - core_rst_n alone
-     - The link's output stage is cleared at the third ``core_clk`` edge after assertion, the rest of the core domain just after that edge. The register file is reset just after the second ``hclk`` edge after assertion, so either side can be reset first. An assertion within the setup and hold window of an edge may count from the next edge, so each outcome below can come one edge later. A transfer whose data phase is under way at the assertion, or whose address phase is accepted at the first ``hclk`` edge, completes with the old data, and a CFG write or START accepted there answers OKAY but is undone by the reset. One accepted at the second edge reads the reset value, and a CFG write or START there answers OKAY with no effect. From the third edge on, every register returns its reset value and CFG writes and START are answered with ERROR. ``rs_valid`` stays low and samples are ignored. After release the slices clear their RAMs and copy the reset context (about 690 cycles), then CORE_READY rises and channels can be enabled.
+     - The link's output stage is cleared at the third ``core_clk`` edge after assertion, the rest of the core domain just after that edge. The register file is cleared at the third ``hclk`` edge after assertion, so either side can be reset first. An assertion within the setup and hold window of an edge may count from the next edge, so each outcome below can come one edge later. A transfer whose data phase is under way at the assertion, or whose address phase is accepted at the first ``hclk`` edge, completes with the old data, and a CFG write or START accepted there answers OKAY but is undone by the clear. One accepted at the second edge also reads the old value, and a CFG write or START there answers OKAY with no effect. From the third edge on, every register returns its reset value and CFG writes and START are answered with ERROR. The AHB outputs change only at ``hclk`` edges throughout. ``rs_valid`` stays low and samples are ignored. After release the slices clear their RAMs and copy the reset context (about 690 cycles), then CORE_READY rises and channels can be enabled.
    * - hresetn alone
      - The AHB interface returns to idle two ``hclk`` edges after assertion. Configuration, counters and the core domain are unchanged, and bytes keep flowing. A write whose address phase was accepted before the assertion takes effect unless it is refused, also one in its wait state.
    * - first cycle after hresetn rises

@@ -596,22 +596,26 @@ from the ports, so that scan controls them.
 The configuration and status registers and both sides of ``cfg_sync`` are
 reset by ``core_rst_n``, so a fabric reset alone leaves the configuration
 unchanged. On the ``hclk`` side the assertion is sampled by a two-flop chain
-on ``hclk``, and a ``reset_sync`` takes the OR of ``core_rst_n`` and the
-second flop. The register file's reset therefore asserts just after the
-second ``hclk`` edge after ``core_rst_n`` falls, 10 to 20 ns after the fall,
-and releases at the second ``hclk`` edge after ``core_rst_n`` rises. An edge
-within the first flop's setup and hold window of the fall may not be counted.
-In ``test_mode`` the port drives this reset directly.
+on ``hclk``, and the second flop clears the register file and the ``hclk``
+side of ``cfg_sync`` synchronously, their synchronizers included. The clear
+therefore takes effect at the third ``hclk`` edge after ``core_rst_n`` falls,
+20 to 30 ns after the fall, and is last applied at the second ``hclk`` edge
+after ``core_rst_n`` rises. An edge within the first flop's setup and hold
+window of a change may not be counted. These registers have no asynchronous
+reset, so ``ahb_hrdata`` changes only at ``hclk`` edges, in reset too, and
+its path from the registers is an ordinary register path within the 5 ns
+output budget. The same second flop makes CORE_READY read as 0 in the
+address-phase decode from the third edge on, so that no CFG write or START
+is accepted while the clear is applied.
 
 The core domain's reset asserts at the third ``core_clk`` edge after the
 fall, 16 to 24 ns after it at 8.0 ns and 17.0 to 25.5 ns at 8.51 ns, so
-either side can be reset first. The first ``hclk`` edge after the fall comes
-at least 6 ns before the core's reset. A status word that the ``hclk`` side
-takes at the second edge, while the core's reset clears it, is cleared again
-just after that edge by the register file's own reset. Transfers around the
-fall are answered as below, with ``hclk`` edges counted from the fall. A fall
-within the setup and hold window of an edge may count from the next edge,
-so each outcome can come one edge later.
+either side can be reset first. A status word that the ``hclk`` side takes
+while the core's reset clears it is overwritten by the clear at the next
+edge at the latest. Transfers around the fall are answered as below, with
+``hclk`` edges counted from the fall. A fall within the setup and hold window
+of an edge may count from the next edge, so each outcome can come one edge
+later.
 
 .. list-table::
    :header-rows: 1
@@ -621,9 +625,9 @@ so each outcome can come one edge later.
      - CFG write or START
    * - at the last edge before the fall, or at the first edge
      - old value
-     - OKAY, then cleared by the reset
+     - OKAY, then cleared by the register file's clear
    * - at the second edge
-     - reset value
+     - old value
      - OKAY, no effect
    * - at the third edge or later
      - reset value
@@ -632,8 +636,8 @@ so each outcome can come one edge later.
 Crossings
 ~~~~~~~~~
 
-Crossings use only ``sync_2ff``, ``reset_sync``, the register file's reset
-chain and held-data handshakes, all in the top, so no slice port is
+Crossings use only ``sync_2ff``, its cleared twin ``sync_2ff_clear``, the
+register file's clear chain and held-data handshakes, all in the top, so no slice port is
 asynchronous. Configuration moves to the core domain as a held vector with a
 toggle, and status moves back the same way.
 

@@ -1,7 +1,7 @@
 module ahb_regs (
   input  logic         hclk,
   input  logic         ahb_rst_n,
-  input  logic         register_rst_n,
+  input  logic         register_clear_n,
 
   // AHB-Lite slave
   input  logic         ahb_hsel,
@@ -47,6 +47,7 @@ module ahb_regs (
   logic        hit_switch;
   logic        hit_channel;
   logic        hit_cfg;
+  logic        ready;
   logic        bist_active;
   logic        start_allowed;
   logic        address_error;
@@ -83,20 +84,23 @@ module ahb_regs (
   assign hit_channel     = ahb_haddr[11:7] == 5'b00010;
   assign hit_cfg         = hit_channel & (ahb_haddr[3:2] == 2'd0);
 
+  // the core counts as not ready from the first edge of the register clear
+  assign ready = core_ready & register_clear_n;
+
   // bist run and start conditions
   // a start or a configuration write still in its data phase counts as
   // under way, so that a transfer right behind it sees its effect
   assign bist_active   = (cfg_bist_request != bist_ack) | bist_busy;
-  assign start_allowed = (cfg_enable == 8'h00) & ~cfg_pending & ~data_cfg_write & core_ready & all_idle & ~bist_active & ~data_bist_write;
+  assign start_allowed = (cfg_enable == 8'h00) & ~cfg_pending & ~data_cfg_write & ready & all_idle & ~bist_active & ~data_bist_write;
 
   // outcome of the address phase
   // the outcome of a configuration write during a run and of a refused start
   // depends on the written data, which arrives too late for the first
   // response cycle, so these take one wait state
   assign address_read       = ~ahb_hwrite & word;
-  assign address_error      = ~word | (ahb_hwrite & hit_cfg & ~core_ready);
-  assign address_check      = ahb_hwrite & word & ((hit_cfg & core_ready & (bist_active | data_bist_write)) | (hit_bist_ctrl & ~start_allowed));
-  assign address_cfg_write  = ahb_hwrite & word & hit_cfg & core_ready & ~bist_active & ~data_bist_write;
+  assign address_error      = ~word | (ahb_hwrite & hit_cfg & ~ready);
+  assign address_check      = ahb_hwrite & word & ((hit_cfg & ready & (bist_active | data_bist_write)) | (hit_bist_ctrl & ~start_allowed));
+  assign address_cfg_write  = ahb_hwrite & word & hit_cfg & ready & ~bist_active & ~data_bist_write;
   assign address_bist_write = ahb_hwrite & word & hit_bist_ctrl & start_allowed;
 
   assign check_reject = ahb_hwdata[0] & (~check_cfg | bist_active);
@@ -164,8 +168,8 @@ module ahb_regs (
   assign start_write = data_bist_write & ahb_hwdata[0];
   assign cfg_written = cfg_write | start_write;
 
-  always_ff @(posedge hclk or negedge register_rst_n) begin
-    if (!register_rst_n) begin
+  always_ff @(posedge hclk) begin
+    if (!register_clear_n) begin
       cfg_enable       <= '0;
       cfg_mu_ff        <= {8{4'd8}};
       cfg_mu_fb        <= {8{4'd8}};

@@ -1,6 +1,6 @@
 module cfg_sync (
   input  logic         hclk,
-  input  logic         hclk_rst_n,
+  input  logic         hclk_clear_n,
   input  logic         core_clk,
   input  logic         core_rst_n,
 
@@ -62,6 +62,7 @@ module cfg_sync (
   logic                    status_request_hclk;
   logic                    status_ack;
   logic                    status_ack_core;
+  logic                    status_load;
   logic [STATUS_WIDTH-1:0] status_core;
   logic [STATUS_WIDTH-1:0] status_hold;
   logic [STATUS_WIDTH-1:0] status_hclk;
@@ -69,19 +70,19 @@ module cfg_sync (
   // configuration toward the core
   // a write during a transfer leaves the dirty flag set, so the next
   // transfer carries it
-  sync_2ff u_cfg_ack_sync (
-    .clk  (hclk),
-    .rst_n(hclk_rst_n),
-    .d    (cfg_ack),
-    .q    (cfg_ack_hclk)
+  sync_2ff_clear u_cfg_ack_sync (
+    .clk    (hclk),
+    .clear_n(hclk_clear_n),
+    .d      (cfg_ack),
+    .q      (cfg_ack_hclk)
   );
 
   assign cfg_busy    = cfg_request ^ cfg_ack_hclk;
   assign cfg_send    = cfg_dirty & ~cfg_busy;
   assign cfg_pending = cfg_dirty | cfg_busy;
 
-  always_ff @(posedge hclk or negedge hclk_rst_n) begin
-    if (!hclk_rst_n) begin
+  always_ff @(posedge hclk) begin
+    if (!hclk_clear_n) begin
       cfg_dirty   <= 1'b0;
       cfg_request <= 1'b0;
       cfg_hold    <= CFG_RESET;
@@ -126,25 +127,31 @@ module cfg_sync (
     .q    (status_ack_core)
   );
 
+  assign status_load = core_rst_n & (status_ack_core == status_request);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       status_request <= 1'b0;
-      status_hold    <= '0;
-    end else if (status_ack_core == status_request) begin
+    else if (status_load)
       status_request <= ~status_request;
-      status_hold    <= status_core;
-    end
   end
 
-  sync_2ff u_status_request_sync (
-    .clk  (hclk),
-    .rst_n(hclk_rst_n),
-    .d    (status_request),
-    .q    (status_request_hclk)
+  // the held word takes no reset and no load in reset, so that the core's
+  // reset never changes it while the hclk side may be taking it
+  always_ff @(posedge core_clk) begin
+    if (status_load)
+      status_hold <= status_core;
+  end
+
+  sync_2ff_clear u_status_request_sync (
+    .clk    (hclk),
+    .clear_n(hclk_clear_n),
+    .d      (status_request),
+    .q      (status_request_hclk)
   );
 
-  always_ff @(posedge hclk or negedge hclk_rst_n) begin
-    if (!hclk_rst_n) begin
+  always_ff @(posedge hclk) begin
+    if (!hclk_clear_n) begin
       status_ack  <= 1'b0;
       status_hclk <= '0;
     end else if (status_request_hclk != status_ack) begin

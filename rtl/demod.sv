@@ -34,7 +34,7 @@ module demod (
   logic         link_clear_n;
   logic         core_reset_n;
   logic         ahb_reset_n;
-  logic         register_reset_n;
+  logic         register_clear_n;
 
   logic [7:0]   slice_smp_valid;
   logic [79:0]  slice_smp_data;
@@ -116,7 +116,7 @@ module demod (
     .link_clear_n    (link_clear_n),
     .core_reset_n    (core_reset_n),
     .ahb_reset_n     (ahb_reset_n),
-    .register_reset_n(register_reset_n)
+    .register_clear_n(register_clear_n)
   );
 
   // top chains are stitched after placement
@@ -140,7 +140,7 @@ module demod (
   ahb_regs u_ahb_regs (
     .hclk            (fabric_clock),
     .ahb_rst_n       (ahb_reset_n),
-    .register_rst_n  (register_reset_n),
+    .register_clear_n(register_clear_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -172,7 +172,7 @@ module demod (
   // crossings
   cfg_sync u_cfg_sync (
     .hclk              (fabric_clock),
-    .hclk_rst_n        (register_reset_n),
+    .hclk_clear_n      (register_clear_n),
     .core_clk          (core_clock),
     .core_rst_n        (core_reset_n),
     .cfg_written       (cfg_written),

@@ -7,13 +7,12 @@ module top_reset_ctrl (
   output logic link_clear_n,
   output logic core_reset_n,
   output logic ahb_reset_n,
-  output logic register_reset_n
+  output logic register_clear_n
 );
 
   logic [2:0] core_delay;
   logic [1:0] ahb_delay;
   logic [1:0] register_delay;
-  logic       register_request_n;
 
   // assertion delay chains
   // these flops sample the reset pins themselves and take no reset of their
@@ -38,17 +37,9 @@ module top_reset_ctrl (
   assign core_reset_n = test_mode ? core_rst_n : (core_rst_n | core_delay[2]);
   assign ahb_reset_n  = test_mode ? hresetn : (hresetn | ahb_delay[1]);
 
-  // register file reset on hclk
-  // core_rst_n is asynchronous to hclk, so its assertion is taken from the
-  // two-flop copy and reaches the register file just after an hclk edge,
-  // while release still goes through the synchronizer
-  assign register_request_n = test_mode ? core_rst_n : (core_rst_n | register_delay[1]);
-
-  reset_sync u_register_reset (
-    .clk       (hclk),
-    .rst_n     (register_request_n),
-    .test_mode (test_mode),
-    .rst_sync_n(register_reset_n)
-  );
+  // register file clear
+  // synchronous, so that the register file changes only at hclk edges and
+  // its read data stays a register path to the AHB outputs
+  assign register_clear_n = register_delay[1];
 
 endmodule

@@ -57,20 +57,21 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_sync.cfg_request", "u_cfg_sync.cfg_ack", "u_cfg_sync.status_request", "u_cfg_sync.status_ack"]
-reason = "toggles of the configuration and status handshakes, each into a sync_2ff of the other domain"
+gated_by = ["u_reset_ctrl.register_delay"]
+reason = "toggles of the configuration and status handshakes, each into a two-flop synchronizer of the other domain; the hclk ones are cleared by the register file's synchronous clear"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.cfg_hold", "u_cfg_sync.status_hold"]
 reason = "held configuration and status words, loaded only when the synchronized toggle changes"
 
-# the register file's reset on hclk
+# the register file's clear on hclk
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset_ctrl.register_delay", "u_reset_ctrl.u_register_reset.stage1", "u_reset_ctrl.u_register_reset.stage2"]
+to = ["u_reset_ctrl.register_delay"]
 modes = ["func", "mbist"]
-reason = "core_rst_n enters the hclk domain only through the register file's two-flop copy, which asserts its reset, and the reset_sync that releases it"
+reason = "core_rst_n enters the hclk domain only through the register file's two-flop copy, whose second stage is the register file's synchronous clear"
 
 # merge FIFO storage
 [[allow]]

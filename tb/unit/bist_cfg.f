@@ -8,8 +8,8 @@ rtl/demod_pkg.sv
 rtl/sram_512x64.sv
 rtl/clock_gate.sv
 rtl/clock_mux.sv
-rtl/reset_sync.sv
 rtl/sync_2ff.sv
+rtl/sync_2ff_clear.sv
 rtl/slice_framer.sv
 rtl/slice_input.sv
 rtl/slice_reader.sv

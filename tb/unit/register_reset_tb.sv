@@ -183,7 +183,8 @@ module register_reset_tb;
   endtask
 
   // read whose data phase is 6 ns old when core_rst_n falls
-  task automatic read_across_reset(input logic [11:0] address, input logic [31:0] expected, input string name);
+  task automatic read_across_reset(input logic [11:0] address, input logic [31:0] expected,
+                                   input logic [31:0] reset_value, input string name);
     logic [31:0] value;
     logic [33:0] outputs;
 
@@ -203,10 +204,14 @@ module register_reset_tb;
           $sformatf("%s read: hreadyout %b hresp %b hrdata %08x at the end of the data phase, expected %08x",
                     name, ahb_hreadyout, ahb_hresp, ahb_hrdata, expected));
 
-    // the next read is sampled at the second edge after the assertion
+    // reads sampled at the second and third edges after the assertion
     read_register(address, value);
-    check(value != expected || expected == 0,
-          $sformatf("%s read sampled at the second edge still returns %08x", name, value));
+    check(value == expected,
+          $sformatf("%s read sampled at the second edge returns %08x, expected the old %08x", name, value, expected));
+    read_register(address, value);
+    check(value == reset_value,
+          $sformatf("%s read sampled at the third edge returns %08x, expected the reset value %08x", name, value,
+                    reset_value));
 
     release_core_reset();
     wait_ready();
@@ -227,11 +232,11 @@ module register_reset_tb;
 
     // reads under way at the assertion
     set_cfg_3();
-    read_across_reset(ADDR_CFG_3, CFG_3_VALUE, "CFG_3");
+    read_across_reset(ADDR_CFG_3, CFG_3_VALUE, CFG_RESET, "CFG_3");
     read_register(ADDR_CFG_3, value);
     check(value == CFG_RESET, $sformatf("CFG_3 reads %08x after the reset", value));
 
-    read_across_reset(ADDR_STATUS, 32'h3, "STATUS");
+    read_across_reset(ADDR_STATUS, 32'h3, 32'h0, "STATUS");
 
     force dut.sts_segment = 8'h08;
     repeat (SEGMENTS) @(posedge core_clk);
@@ -240,7 +245,7 @@ module register_reset_tb;
     repeat (50) @(posedge hclk);
     read_register(ADDR_SEGMENTS_3, segments);
     check(segments >= SEGMENTS, $sformatf("SEGMENTS_3 reads %0d", segments));
-    read_across_reset(ADDR_SEGMENTS_3, segments, "SEGMENTS_3");
+    read_across_reset(ADDR_SEGMENTS_3, segments, 32'h0, "SEGMENTS_3");
 
     // CFG write accepted just before the assertion, then one at each
     // following address phase

@@ -3,7 +3,7 @@
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 rtl/sync_2ff.sv
-rtl/reset_sync.sv
+rtl/sync_2ff_clear.sv
 rtl/top_reset_ctrl.sv
 rtl/input_dist.sv
 rtl/clock_gate.sv

@@ -45,7 +45,7 @@ module top_units_tb;
   logic         link_clear_n;
   logic         core_reset_n;
   logic         ahb_reset_n;
-  logic         register_reset_n;
+  logic         register_clear_n;
 
   logic         ahb_hsel = 1'b0;
   logic [11:0]  ahb_haddr = '0;
@@ -132,13 +132,13 @@ module top_units_tb;
     .link_clear_n    (link_clear_n),
     .core_reset_n    (core_reset_n),
     .ahb_reset_n     (ahb_reset_n),
-    .register_reset_n(register_reset_n)
+    .register_clear_n(register_clear_n)
   );
 
   ahb_regs u_ahb_regs (
     .hclk            (hclk),
     .ahb_rst_n       (ahb_reset_n),
-    .register_rst_n  (register_reset_n),
+    .register_clear_n(register_clear_n),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),
@@ -169,7 +169,7 @@ module top_units_tb;
 
   cfg_sync u_cfg_sync (
     .hclk              (hclk),
-    .hclk_rst_n        (register_reset_n),
+    .hclk_clear_n      (register_clear_n),
     .core_clk          (core_clk),
     .core_rst_n        (core_reset_n),
     .cfg_written       (cfg_written),
@@ -1115,10 +1115,10 @@ module top_units_tb;
         asserted = $realtime;
         fork
           begin
-            @(negedge register_reset_n);
+            @(negedge register_clear_n);
             check($realtime == last_hclk_edge && $realtime - asserted >= HCLK_PERIOD
                   && $realtime - asserted <= 2 * HCLK_PERIOD,
-                  $sformatf("register file reset %0.1f ns after the assertion, not at the second hclk edge",
+                  $sformatf("register file clear requested %0.1f ns after the assertion, not at the second hclk edge",
                             $realtime - asserted));
           end
         join_none
@@ -1157,7 +1157,7 @@ module top_units_tb;
     release_core_reset();
     check(!rs_valid, "rs_valid in the first cycle after release");
     @(posedge hclk);
-    while (!register_reset_n)
+    while (!register_clear_n)
       @(posedge hclk);
     #1;
     queue_write(channel_address(6, 0), 32'h0000_0001);
