@@ -50,7 +50,7 @@ check:
 # each level is built to its GDS first, and the project's own checks follow
 SIGNOFF_SLICE_BUILD ?= slice-final
 SIGNOFF_TOP_BUILD ?= top-final
-OWN_CHECKS ?= scan-shift reset-sim flat-timing floorplan-check antenna-strict current-density joint-voltages
+OWN_CHECKS ?= scan-shift reset-sim flat-timing reset-arcs floorplan-check antenna-strict current-density joint-voltages
 
 # every step runs, whatever the one before gave, and the target fails if any
 # of them failed. With SIGNOFF_FLAGS=--release it is the release run.

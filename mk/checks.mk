@@ -25,7 +25,7 @@ count_flops = grep -cE '^\s*sg13g2_s?df' $(1)
 # a simulation passes on exit 0 and its pass line, with no fail line
 check_log = { grep -q '^$(2) PASS$$' $(1) && ! grep -q '^$(2) FAIL' $(1); }
 
-.PHONY: scan-shift scan-shift-demod_slice scan-shift-demod reset-sim flat-timing flat-estimate clock-paths
+.PHONY: scan-shift scan-shift-demod_slice scan-shift-demod reset-sim flat-timing flat-estimate clock-paths reset-arcs
 
 # scan shift
 scan-shift: $(addprefix scan-shift-,$(or $(LEVEL),demod_slice demod))
@@ -138,6 +138,39 @@ flat-timing: $(if $(filter $(FLAT_ESTIMATE)/%,$(flat_spefs)),flat-estimate)
 	@echo "parasitics: $(sort $(flat_spefs))"
 	@failed=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_session,$(mode),$(corner)))) \
+	test $$failed -eq 0
+
+# reset clear arcs
+# the flat timing check's netlists and parasitics, with the output budgets
+# kept and the flops' clear and preset arcs timed
+RESET_ARCS_OUT := $(CHECKS_OUT)/reset_arcs
+RESET_ARCS_MODES ?= func mbist
+RESET_ARCS_CORNERS ?= slow fast
+RESET_ARCS_EXCEPTIONS ?= checks/reset_arcs.exceptions
+reset_arcs_spefs = $(foreach corner,$(RESET_ARCS_CORNERS),$(flat_top_spef_$(corner)) $(flat_slice_spef_$(corner)))
+
+# one session for each mode and corner: $(call reset_arcs_session,MODE,CORNER)
+reset_arcs_session = \
+	log=$(RESET_ARCS_OUT)/$(1)_$(2).log; start=$$(date +%s); \
+	RESET_ARCS_MODE=$(1) RESET_ARCS_CORNER=$(2) RESET_ARCS_SDC=constraints/demod_$(1).sdc \
+	RESET_ARCS_LIBS="$(flat_libs_$(2))" RESET_ARCS_EXCEPTIONS=$(RESET_ARCS_EXCEPTIONS) \
+	RESET_ARCS_TOP_NETLIST=$(FLAT_TOP_NETLIST) RESET_ARCS_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	RESET_ARCS_TOP_SPEF=$(flat_top_spef_$(2)) RESET_ARCS_SLICE_SPEF=$(flat_slice_spef_$(2)) \
+	timeout $(CHECK_PNR_SECONDS) $(PNR_EXE) $(CHECK_PNR_OPTIONS) checks/reset_arcs.tcl >$$log 2>&1; \
+	status=$$?; \
+	test $$status -ne 124 || echo "RESET_ARCS FAIL $(1) $(2): timed out after $(CHECK_PNR_SECONDS) s"; \
+	grep -E '^(RESET_ARCS |arcs |launching |ports not timed|clocks are ideal)' $$log; \
+	grep -qE '^RESET_ARCS (PASS|FAIL) ' $$log \
+	  || { echo "RESET_ARCS FAIL $(1) $(2): no result"; grep -m3 -E 'ERROR|Error' $$log; status=1; }; \
+	test $$status -eq 0 && grep -q '^RESET_ARCS PASS ' $$log || failed=$$((failed + 1)); \
+	echo "  $(1) $(2): $$(( $$(date +%s) - start )) s, log in $$log";
+
+reset-arcs: $(if $(filter $(FLAT_ESTIMATE)/%,$(reset_arcs_spefs)),flat-estimate)
+	@mkdir -p $(RESET_ARCS_OUT)
+	@echo "reset-arcs: $(FLAT_TOP_NETLIST) with $(FLAT_SLICE_NETLIST)"
+	@echo "parasitics: $(sort $(reset_arcs_spefs))"
+	@failed=0; \
+	$(foreach corner,$(RESET_ARCS_CORNERS),$(foreach mode,$(RESET_ARCS_MODES),$(call reset_arcs_session,$(mode),$(corner)))) \
 	test $$failed -eq 0
 
 # clock paths of the routed levels
