@@ -336,7 +336,7 @@ through the flops' clear arcs.
    * - R-1
      - serious
      - The latch arrays bring the band to 65.9% of its area at placement, against the 58% within 3 points for which the outline was fixed.
-     - None in the design: the outline is locked and a flip-flop store of the same depth would not fit at all. The floorplan check reports the band's utilization as a listed miss up to 67%, and the README lists it.
+     - None in the design: the outline is locked and a flip-flop store of the same depth would not fit at all. The miss stands open in ``signoff/pending`` (RC-3).
      - The floorplan check (``make floorplan-check``), and routing and timing at sign-off.
    * - R-2
      - minor
@@ -359,7 +359,40 @@ through the flops' clear arcs.
      - The derivation takes the shorter spacing. The link is then high at least 10 of those cycles and serves the channel at least once, so the worst fill stays 42 and 48 bytes.
      - The reader's simulation of the merge (peak 41 of 43 and 46 of 49 bytes, no drop), and unit bench ``link_stall``.
    * - R-6
-     - minor
-     - Timed through the flops' clear arcs, which sign-off leaves out, the register file's reset assertion reaches ``ahb_hrdata`` 0.140 ns after the 5 ns output budget at the slow corner (reset tree, the clear of a status register, the read select and the output's hold buffer; run ``reset_clear_1_4``). A read whose data phase starts at the second ``hclk`` edge after the fall may then be sampled with some bits old and some at their reset value.
-     - None in release 1.4. Open: a shorter reset tree for the read-back registers, or a read-back that takes the reset value from a register at the edge.
-     - ``runs/probes/reset_clear_arcs.tcl`` on the routed top.
+     - serious
+     - Timed through the flops' clear arcs, which sign-off leaves out, the register file's reset assertion reaches ``ahb_hrdata[15]`` 1.179 ns after the 5 ns output budget at the slow corner, and 24 bits late in all. The path runs from the ``hclk`` copy's second flop through the reset select, a delay cell, the clear of the ``reset_sync``, the reset tree and the clear of a status register to the read select. A read whose address phase is accepted at the second ``hclk`` edge after the fall may then be sampled with some bits old and some at their reset value. Release 1.4 gave 0.140 ns, timed from the ``reset_sync``'s clock pin, which an assertion does not use.
+     - Release 1.5 clears the register file and the ``hclk`` side of ``cfg_sync`` synchronously from the copy's second flop, at the third edge (RC-1).
+     - Own check ``make reset-arcs``, which fails on the layout of 1.4 and passes on that of 1.5.
+
+Release 1.5
+-----------
+
+Release 1.5 answers the register file's clear path and the floorplan
+check's handling of the band's utilization, and is laid out again from
+synthesis. RC-2 was found by working the new clear through the status
+handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RC-1
+     - serious
+     - R-6: the register file's reset reached ``ahb_hrdata`` through clear arcs 1.179 ns after the output budget.
+     - The two-flop ``hclk`` copy of ``core_rst_n`` clears the configuration registers, the ``hclk`` side of ``cfg_sync`` and its synchronizers synchronously at the third ``hclk`` edge after the fall, and the address decode takes CORE_READY as 0 from that edge. A read accepted at the second edge now returns the old value (specification and interface, Resets). No register behind ``ahb_hrdata`` has an asynchronous reset.
+     - Own check ``make reset-arcs`` (every mode and corner, in ``make signoff``), unit benches ``register_reset`` (fails on the RTL of 1.4) and ``top_units``.
+   * - RC-2
+     - serious
+     - With the clear one edge later, a status word that ``hclk`` takes at the second edge while the core's reset clears the held word could be read with some bits old and some cleared. The asynchronous clear of 1.4 had overwritten it at once.
+     - The core side's held status word has no reset and is not loaded while the core is in reset, so it is stable whenever ``hclk`` may take it.
+     - Sign-off's crossing check (qualified held word) and the testbench's ``core_reset`` run. The race itself is not simulated.
+   * - RC-3
+     - serious
+     - The floorplan check reported the band's 65.9% as a listed miss up to 67% and passed, so the release statement said that every own check had passed.
+     - The check fails outside 58% within 3 points. Sign-off takes no pending row for a project's check, so the goal ``band_utilization_pct`` (the routed cell area over the band) holds the same target, and its row in ``signoff/pending`` makes the miss open. The floorplan check then ends open and fails in the release run.
+     - ``make floorplan-check`` (fails with no row, open with it, fails with ``SIGNOFF_FLAGS=--release``).

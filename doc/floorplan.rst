@@ -662,14 +662,18 @@ Floorplan check
 ---------------
 
 ``make floorplan-check`` runs the check on the placed DEF of each level with
-the flow's settings for it. Every rule prints one line, and any failure
-makes the target fail.
+the flow's settings for it. Every rule prints one line, and a failed rule
+fails the target. A failed rule is open instead when ``signoff/pending``
+lists the sign-off goal that holds the same target, since sign-off takes no
+row for a check of the project's own. Only the band's utilization has such
+a goal, ``band_utilization_pct``. The check then ends with ``floorplan OPEN``
+and passes, except in the release run (``SIGNOFF_FLAGS=--release``), where
+an open item fails it as it fails sign-off.
 
 +-------------------+--------------------------------------------------------+
 | rule              | target                                                 |
 +===================+========================================================+
-| utilization       | 53% in the slice and 58% in the band, within 3 points; |
-|                   | the band up to 67% is reported as a listed miss        |
+| utilization       | 53% in the slice and 58% in the band, within 3 points  |
 +-------------------+--------------------------------------------------------+
 | keep-outs         | a hard blockage of 5 um or more round every macro      |
 |                   | inside the core, and no cell on a macro or its         |

@@ -204,7 +204,8 @@ top-place: $(LAYOUT_DIR)/demod/placed.def
 floorplan-check: $(LAYOUT_DIR)/demod_slice/placed.def $(LAYOUT_DIR)/demod/placed.def
 	for level in demod_slice demod; do \
 	  $(call flow,$$level) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
-	    RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(abspath $(LAYOUT_DIR))/$$level/placed.def || exit 1; \
+	    RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(abspath $(LAYOUT_DIR))/$$level/placed.def \
+	    CHECK_PENDING=$(abspath signoff/pending) CHECK_RELEASE=$(if $(filter --release,$(SIGNOFF_FLAGS)),1,0) || exit 1; \
 	done
 
 check-floorplan: floorplan-check

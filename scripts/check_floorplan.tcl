@@ -9,9 +9,30 @@ set dbu [$block getDbUnitsPerMicron]
 set level [$block getName]
 set failures 0
 
-proc rule { passed text } {
+# A failed rule with a row of its own in signoff/pending is open. The row
+# names the sign-off goal that holds the same target, since sign-off takes no
+# row for a check of the project's.
+set open_rows {}
+if { [file exists $::env(CHECK_PENDING)] } {
+  set pending [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending] "\n"] {
+    if { [regexp {^\s*([^#\s]\S*)\s+\S} $line -> key] } {
+      lappend open_rows $key
+    }
+  }
+  close $pending
+} else {
+  puts "FAIL  no pending list at $::env(CHECK_PENDING)"
+  incr failures
+}
+set open_items 0
+
+proc rule { passed text { key "" } } {
   if { $passed } {
     puts "pass  $text"
+  } elseif { $key ne "" && $key in $::open_rows } {
+    puts "FAIL  $text (open: $key in signoff/pending)"
+    incr ::open_items
   } else {
     puts "FAIL  $text"
     incr ::failures
@@ -132,15 +153,9 @@ set core_area [expr { ($core_ux - $core_lx) * ($core_uy - $core_ly) }]
 set free_area [expr { $core_area - [union_area $taken] }]
 set utilization [expr { 100.0 * $cell_area / $free_area }]
 set target [expr { $level eq "demod" ? 58.0 : 53.0 }]
-set text "utilization [format %.1f $utilization]% of [format %.0f $free_area] um2, target ${target}% +-3"
-# Listed miss: the band was sized for 58% when the outline was fixed, and the
-# merge FIFOs' latch arrays came after it (specification, FIFO depth). Up to
-# 67% is reported as a miss and not counted, and more fails.
-if { $level eq "demod" && $utilization > $target + 3.0 && $utilization <= 67.0 } {
-  puts "MISS  $text (listed: the merge FIFOs' latch arrays after the outline was fixed)"
-} else {
-  rule [expr { abs($utilization - $target) <= 3.0 }] $text
-}
+rule [expr { abs($utilization - $target) <= 3.0 }] \
+  "utilization [format %.1f $utilization]% of [format %.0f $free_area] um2, target ${target}% +-3" \
+  $level:goals:band_utilization_pct/max
 
 # keep-outs
 # every macro has a hard placement blockage at least 5 um wide on each side
@@ -639,7 +654,13 @@ if { $level eq "demod" } {
     "ports by edge (samples west, byte link east, the rest north): [llength $misplaced] elsewhere [lrange $misplaced 0 4]"
 }
 
-puts "$failures failed"
-if { $failures > 0 } {
+# open items fail the release run
+set release [expr { [info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) eq "1" }]
+if { $failures > 0 || ($release && $open_items > 0) } {
+  puts "floorplan FAIL: $failures failed, $open_items open[expr { $release ? ", and a release has none open" : "" }]"
   exit 1
+} elseif { $open_items > 0 } {
+  puts "floorplan OPEN: $open_items failed and listed in signoff/pending"
+} else {
+  puts "floorplan PASS"
 }

@@ -121,3 +121,13 @@ sources.VSS = [
   ["TopMetal2", 2484.32, 2057.62],
   ["TopMetal2", 4127.20, 2057.62],
 ]
+
+# the band's utilization, which sign-off does not measure: the routed cell
+# area over the band's 525,372 um2 (floorplan check), held to the
+# specification's 58% within 3 points. It reads higher than the floorplan
+# check's figure after scan insertion, by the clock tree and the repairs.
+[[goal]]
+figure = "band_utilization_pct"
+value = "100 * cell_area_um2 / 525372"
+min = 55.0
+max = 61.0
