@@ -452,9 +452,12 @@ carries it through the top's tree to all four slices and through each
 slice's tree (floorplan description, Reset). ``core_rst_n`` must be held low
 for at least four ``core_clk`` cycles and ``hresetn`` for at least three
 ``hclk`` cycles, with the clocks running. Either can be asserted alone, and
-their effects are given in the interface description (Resets). In test mode
-both resets reach the flops straight from the ports, so the tester controls
-them.
+their effects are given in the interface description (Resets). The register
+file is cleared synchronously on ``hclk`` from a two-flop copy of
+``core_rst_n``, so ``hclk`` must run while ``core_rst_n`` is low. In test
+mode both resets reach the flops straight from the ports, so the tester
+controls them, and the register file's clear follows the copy, whose flops
+are on a chain.
 
 Modes
 -----

@@ -1,21 +1,22 @@
 name,figure,value
+demod,band_utilization_pct,72.7936
 demod,bench_channel_ksps,11483
 demod,bench_load_end_ns,495316
 demod,bench_load_start_ns,5849
 demod,bench_switch_cycles,77
-demod,cell_area_um2,388182
+demod,cell_area_um2,382437
 demod,core_area_um2,8.43971e+06
 demod,die_area_um2,8.5541e+06
-demod,excepted_endpoints,1976
+demod,excepted_endpoints,1968
 demod,exceptions,16
-demod,hold_slack_ns,0.079127
+demod,hold_slack_ns,0.06866
 demod,max_delays_ns,18
 demod,period_ns,8
-demod,power_mw,110.049
+demod,power_mw,109.798
 demod,setup_slack_ns,0
-demod,synth_cells,15421
-demod,timed_endpoints,40568
-demod,wire_length_um,1.60345e+06
+demod,synth_cells,15440
+demod,timed_endpoints,37631
+demod,wire_length_um,1.62559e+06
 demod_slice,bench_channel_ksps,11483
 demod_slice,bench_load_end_ns,495316
 demod_slice,bench_load_start_ns,5849
