@@ -208,10 +208,11 @@ The band is 127.3 um tall above that halo and 4,127 um long, 525,372 um2.
 The die's aspect ratio is 2.01. The band was sized for the top's cells at
 58% when the outline was fixed. Release 1.4 deepens the merge FIFOs to 43
 bytes with latch arrays (specification, FIFO depth), and the top's placed
-cells take 65.9% of the band (floorplan check of the build of run
-``release_1_4``), against 57.2% in 1.3. The floorplan check reports this as
-a listed miss up to 67%. A flip-flop store of the same depth would have
-needed more area than the band has.
+cells take 65.6% of the band in release 1.5 (floorplan check in run
+``release_1_5``; 65.9% in 1.4 and 57.2% in 1.3). The target is missed, and
+the miss stands open in ``signoff/pending``, so the release is not signed
+off. A flip-flop store of the same depth would have needed more area than
+the band has.
 
 Ports
 ~~~~~
@@ -643,20 +644,22 @@ a weighted mean of theirs. The combined map adds to each cell the drops at
 both ends of its nearest strap, the worst of the four slices at each joint,
 weighed by the cell's height between them.
 
-In the release build of 1.4 (run hot_spots_1_4, in the clone of run
-release_1_4) no figure reaches a hot spot of IR drop or current density. The
-combined drop is at most 2.86 mV (0.24%) on VDD and 2.57 mV on VSS against
-24 mV (run joints_1_4). The rebuild agrees with the run within 6.5% of its
-worst drop at 95% of the top's cell pins on VDD and 4.1% on VSS. Summed along
-the paths alone it agreed within 10.8% and 9.7%, and the VDD figure failed
-the check in the release run.
+In the release build of 1.5 (run hot_spots_1_5, in the clone of run
+release_1_5_rerun) no figure reaches a hot spot of IR drop or current
+density. The combined drop is at most 2.86 mV (0.24%) on VDD and 2.58 mV on
+VSS against 24 mV, and the rebuild agrees with the run within 6.6% of its
+worst drop at 95% of the top's cell pins on VDD and 3.4% on VSS. In the
+release build of 1.4 the combined drop was 2.86 mV on VDD and 2.57 mV on
+VSS, and the rebuild agreed within 6.5% and 4.1% (run joints_1_4). Summed
+along the paths alone it agreed within 10.8% and 9.7%, and the VDD figure
+failed the check in the release run of 1.4.
 
 .. figure:: images/hot_ir_combined_VDD.png
    :width: 30%
 
    Slice cells' VDD drop at 1.25 times the workload's power with the top's
    drop at the joints added, 0 to 5 mV, the joints marked by crosses (the
-   combined map of make ir-maps in the clone of run release_1_4).
+   combined map of make ir-maps in the clone of run release_1_5_rerun).
 
 Floorplan check
 ---------------

@@ -25,8 +25,9 @@ handoff_release). For 1.1 it took 6.1 minutes in the clone of run release_1_1
 (run handoff_1_1), and for 1.2 10.8 minutes in the clone of run release_1_2
 (run handoff_1_2), for 1.2.1 11.6 minutes in the clone of run
 release_1_2_1 (run handoff_1_2_1), for 1.3 13.8 minutes in the clone of
-run release_1_3 (run handoff_1_3), and for 1.4 13.6 minutes in the clone of
-run release_1_4 (run handoff_1_4).
+run release_1_3 (run handoff_1_3), for 1.4 13.6 minutes in the clone of
+run release_1_4 (run handoff_1_4), and for 1.5 11.7 minutes in the clone of
+run release_1_5_rerun (run handoff_1_5).
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +211,9 @@ drop 3.30 mV on VDD and rise 2.67 mV on VSS at a slice cell against 24 mV
 (run hot_spots_1_3). Release 1.4 takes 920 flops off the top's free clock,
 and at its sign-off power of 110.05 mW the block draws 92 mA, and 115 mA at
 1.25 times, where both levels together drop 2.86 mV on VDD and rise 2.57 mV
-on VSS (run joints_1_4).
+on VSS (run joints_1_4). At its sign-off power of 109.80 mW release 1.5
+draws 92 mA, and 114 mA at 1.25 times, where both levels together drop
+2.86 mV on VDD and rise 2.58 mV on VSS (run hot_spots_1_5).
 
 Power-virus activity
 ~~~~~~~~~~~~~~~~~~~~
@@ -253,8 +256,9 @@ the power grows by 8.51/8.0 = 1.064. Release 1.3 therefore holds the power
 goals of 1.2 (22.0 mW a slice and 113.0 mW for the top with its slices, at
 117.5 MHz) as energy a cycle, 23.4 mW and 120.2 mW at 125 MHz. From the
 sign-off power of 1.2 it was expected at about 22.17 mW and 114.4 mW; the
-release run of 1.3 gave 22.38 mW and 114.91 mW (run release_1_3), and that of
-1.4 gave 22.28 mW and 110.05 mW (run release_1_4).
+release run of 1.3 gave 22.38 mW and 114.91 mW (run release_1_3), that of
+1.4 gave 22.28 mW and 110.05 mW (run release_1_4), and that of 1.5 22.28 mW
+and 109.80 mW (run release_1_5).
 
 ``demod.saif`` is rooted at ``demod`` and ``demod_slice.saif`` at
 ``demod_slice``, which is ``u_slice0`` (channels 0 and 1) with the instance
@@ -271,6 +275,14 @@ below 95% of the cell pins annotated.
      - demod_slice
      - demod
      - run
+   * - sign-off power of 1.5 at 125 MHz, each level on its own workload run
+     - 22.28 mW
+     - 109.80 mW, each slice at its own run's power
+     - release_1_5
+   * - both routed netlists of 1.5 at 125 MHz, one segment period (the folder's files)
+     - 21.58 mW
+     - 106.84 mW, slices 21.58 to 21.61 mW
+     - handoff_1_5
    * - sign-off power of 1.4 at 125 MHz, each level on its own workload run
      - 22.28 mW
      - 110.05 mW, each slice at its own run's power

@@ -123,3 +123,20 @@ hot_spots_1_4,2026-12-25,41afe72,demod,final,,,,,,,,"make hot-spots and make ir-
 handoff_1_4,2026-12-25,41afe72,demod,final,,,,,,,,"make handoff in the clone of release_1_4: bench PASS on both routed netlists (0 byte errors), one segment period at 125 MHz 21.58 mW slice and 107.01 mW top (slices 21.58 to 21.61 mW), 99.1% and 99.5% of pins annotated; 813 s"
 joints_1_4,2026-12-25,16efe3f,demod,final,,,,,,,,"make joint-voltages, make ir-maps and make hot-spots in the clone of release_1_4 with scripts/joint_voltages.py of 16efe3f (directions solved, drops from the nodes' net currents): JOINTS PASS VDD at 6.5% and VSS at 4.1% of the run's worst drop (10.8% and 9.7% with the path sums), both targets exit 0; joints 0.306 to 1.671 mV VDD and 0.444 to 1.451 mV VSS at 1.25 times; combined 2.859 mV VDD (0.238%) and 2.574 mV VSS; the check fails at 32.4% with the VDD currents scaled by 1.5"
 release_1_4_rerun,2026-12-25,16efe3f,demod,signoff,0.000,0.00,0.079,,0,388182,15421,"make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 in a clean clone of 16efe3f (the corrected joint check, the layouts' sources unchanged): SIGNOFF PASS at both levels (29 and 30 checks) and every own check passed, JOINTS PASS on both nets; exit 0 after 4156 s; machine shared with the CI run of 16efe3f"
+reset_arcs_1_4,2026-12-25,09f484a,demod,final,-1.179,,,,,,,"make reset-arcs on the routed views of the clone of release_1_4 (commit 41afe72's layout): RESET_ARCS FAIL at the slow corner in func and mbist, 25 late paths, worst -1.179 ns from u_reset_ctrl.register_delay[1] to ahb_hrdata[15] and -0.190 ns from the reset_sync's second stage; fast corner PASS; with the first exceptions file (two entries) also 16 late scan_out bits at worst -0.619 ns; OpenSTA gives -1.130 ns on the same path"
+pending_row_probe,2026-12-25,16efe3f+,demod_slice,signoff,,,,,,,,"signoff run --release of the slice in the clone of release_1_4 with a row demod_slice:floorplan:utilization in signoff/pending: SIGNOFF ERROR, the row must name one check of the configuration; no check ran"
+goal_probe,2026-12-25,16efe3f+,demod,signoff,,,,,,388182,,"signoff run --only placement,goals on the routed top of release_1_4 with the goal band_utilization_pct: 73.887% against at most 61, the row demod:goals:band_utilization_pct/max accepted"
+layout_1_5,2026-12-25,c7cbb16,demod_slice,final,,,,,0,,28754,"synthesis and layout on the sources of c7cbb16: the slice's sources unchanged, DEF fd0169d1... as release_1_4"
+layout_1_5,2026-12-25,c7cbb16,demod,final,0.000,0.00,,5459,0,377803,15444,"top from synthesis on the sources of c7cbb16 (register file cleared synchronously, held status word without reset): band 65.6% placed (65.9% in 1.4), global route overflow 5,459 (8,726 in 1.4), detailed route clean, final worst slack 0.00 at a store latch; area is routed cells without fill; 4 min for the slice and the top"
+reset_arcs_1_5,2026-12-25,09f484a,demod,final,-0.093,,,,,,,"make reset-arcs on the views of layout_1_5: RESET_ARCS PASS in func and mbist at both corners; launching flops ahb_delay[1] and core_delay[2] only; excepted worst -0.093 ns ahb_hrdata[12] (AHB reset), -1.394 ns rs_data[1] and -0.727 ns scan_out[5] (core reset)"
+floorplan_1_5,2026-12-25,0e205a4,demod,place,,,,,,,,"make floorplan-check on the top of layout_1_5: FAIL utilization 65.6% with no pending row; OPEN with the goal's row (exit 0); FAIL with SIGNOFF_FLAGS=--release (0 failed, 1 open); the slice passes at 55.8%"
+signoff_top_1_5a,2026-12-25,c7cbb16+,demod,signoff,0.000,0.00,,,,,,"full sign-off of the top of layout_1_5 outside a release: every check it reached passed (crossings 9 of 9 with the synchronous clear, equiv, rtl, slack 90 of 90, gatesim, mutants with survivors 2, 5, 13, 27, 103 and 108) but lvs (inside/demod_slice: the slice's GDS was rewritten and not yet signed off); stopped after 75 min in the extra DRC rules"
+signoff_slice_1_5,2026-12-25,0e205a4,demod_slice,signoff,,,,,0,,28754,"full sign-off of the slice of layout_1_5 outside a release: SIGNOFF PASS, 30 checks, 27 min"
+record_1_5,2026-12-25,0e205a4+,demod,signoff,0.000,0.00,0.069,,,382437,15440,"signoff --only size,placement,routing,slack,power,exceptions,constrained,goals --record on the top of layout_1_5: figures written to runs/signoff.csv, 109.80 mW with the slices, band goal 72.794% against at most 61 (open)"
+release_1_5,2026-12-25,fdbc716,demod_slice,signoff,0.349,0.00,0.064,,0,556509,28754,"Release 1.5, make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 from a clean clone: SIGNOFF PASS, 29 checks, mutants 27 of 30 and 20 of 20 (survivors 6, 8, 20), coverage 99.73% and 98.35%, bench 66 s, 22.28 mW at 125 MHz; DEF fd0169d1... as release_1_4; the clone was lost with its machine before the IR maps, pictures and hand-off"
+release_1_5,2026-12-25,fdbc716,demod,signoff,0.000,0.00,0.069,,0,382437,15440,"Same run: SIGNOFF FAIL (not signed off) on goals alone, band_utilization_pct/max 72.794 against at most 61, open in signoff/pending; 29 checks passed, mutants 26 of 30 and 18 of 20 (survivors 2, 5, 13, 27, 103, 108), coverage 99.65% and 98.06%, bench 83 s, 109.80 mW; worst end a store latch borrowing 1.457 ns; own checks: scan, reset, flat (+0.203 ns at flop ends, fast hold +0.052, skew 0.448, insertion 3.749), reset-arcs in all four sessions, antennas, current density (0.243) and joint voltages (6.6% VDD, 3.4% VSS) pass; floorplan FAIL at a release (band 65.6%, 0 failed, 1 open); exit 2 after 4,682 s; DEF d076ba4a..."
+ci_fdbc716,2026-12-25,fdbc716,demod,place,,,,,,,,".ci/run in a clean clone with an empty home folder on a new machine: 8 passed, 0 failed (ci-floorplan: floorplan OPEN, the band's miss listed in signoff/pending), 1,108 s, beside the post steps of release_1_5_rerun"
+release_1_5_rerun,2026-12-25,fdbc716,demod_slice,signoff,0.349,0.00,0.064,,0,556509,28754,"make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 in a second clean clone of fdbc716 on a new machine: SIGNOFF PASS, 29 checks, the same figures, mutants and coverage as release_1_5, bench 62 s; DEF fd0169d1..."
+release_1_5_rerun,2026-12-25,fdbc716,demod,signoff,0.000,0.00,0.069,,0,382437,15440,"Same run: SIGNOFF FAIL on goals alone (band_utilization_pct 72.794, open), 29 checks passed, the same figures, survivors and coverage as release_1_5, bench 58 s; every own check as in release_1_5, floorplan FAIL at a release on the open band; exit 2 after 4,278 s; DEF d076ba4a... byte for byte as release_1_5"
+hot_spots_1_5,2026-12-25,fdbc716,demod,final,,,,,,,,"make hot-spots and make ir-maps in the clone of release_1_5_rerun: worst power bin 202.8 mW/mm2 (17.7 times the average) in the slice and 264.0 mW/mm2 (20.6 times) in the top; current density at most 0.243 of the limit (top, Metal1 VSS), 0.151 in the slice; combined drop 2.856 mV (0.238%) VDD and 2.575 mV VSS at 1.25 times the workload, joints 0.304 to 1.667 mV VDD and 0.444 to 1.453 mV VSS; 452 s"
+handoff_1_5,2026-12-25,fdbc716,demod,final,,,,,,,,"make handoff in the clone of release_1_5_rerun: bench PASS on both routed netlists (0 byte errors), one segment period at 125 MHz 21.58 mW slice and 106.84 mW top (slices 21.58 to 21.61 mW), 99.1% and 99.5% of pins annotated; 701 s"
