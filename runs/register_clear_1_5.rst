@@ -29,8 +29,8 @@ clock pin, which the assertion does not use, and gave 0.140 ns (run
 ``reset_clear_1_4``). OpenSTA gives -1.130 ns on the same path, since it
 takes the output budget's capture clock later.
 
-The first draw of exceptions held the two of the issue alone, and the check
-also failed on 16 bits of ``scan_out`` (worst -0.619 ns at ``scan_out[5]``):
+The first draw of exceptions held only the AHB reset on ``ahb_*`` and the
+core reset on the link outputs, and the check also failed on 16 bits of ``scan_out`` (worst -0.619 ns at ``scan_out[5]``):
 the core reset clears the last flop of each slice chain, and ``scan_out``
 has a 2.0 ns budget in ``func``. Nothing samples ``scan_out`` outside test
 mode, so that is the third exception.
