@@ -141,8 +141,22 @@ and handoff_1_5), all with exit status 0:
 The routed picture of the top and the IR maps in ``doc/images`` come from
 that clone; the slice's routed picture is unchanged, as is its DEF.
 
-Not run
--------
+Extra DRC rules
+---------------
 
-The kit's extra DRC rules were not run on 1.5. A release run leaves them
-out, and the local run of the top outside a release was stopped in them.
+A release run leaves the kit's extra DRC rules out at this size, and the
+local run of the top outside a release was stopped in them (run
+signoff_top_1_5a). In the clone of release_1_5_rerun, ``signoff run -j 4
+signoff/LEVEL.toml --only drc --out build/drc_extra_LEVEL`` ran them outside
+a release on both levels side by side (runs drc_extra_slice_1_5 and
+drc_extra_top_1_5), the RAM macro and, at the top, the signed-off slice
+black boxes:
+
+.. code-block:: text
+
+   demod_slice: deck  ran 862 KLayout rules; markers in build/drc_extra_demod_slice/drc
+   PASS  drc          3 of 3 items passed, 1507 s
+   demod:       deck  ran 862 KLayout rules; markers in build/drc_extra_demod/drc
+   PASS  drc          3 of 3 items passed, 1489 s
+
+Both found 0 markers. Density was not checked, at a release or outside one.

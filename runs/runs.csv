@@ -140,3 +140,5 @@ release_1_5_rerun,2026-12-25,fdbc716,demod_slice,signoff,0.349,0.00,0.064,,0,556
 release_1_5_rerun,2026-12-25,fdbc716,demod,signoff,0.000,0.00,0.069,,0,382437,15440,"Same run: SIGNOFF FAIL on goals alone (band_utilization_pct 72.794, open), 29 checks passed, the same figures, survivors and coverage as release_1_5, bench 58 s; every own check as in release_1_5, floorplan FAIL at a release on the open band; exit 2 after 4,278 s; DEF d076ba4a... byte for byte as release_1_5"
 hot_spots_1_5,2026-12-25,fdbc716,demod,final,,,,,,,,"make hot-spots and make ir-maps in the clone of release_1_5_rerun: worst power bin 202.8 mW/mm2 (17.7 times the average) in the slice and 264.0 mW/mm2 (20.6 times) in the top; current density at most 0.243 of the limit (top, Metal1 VSS), 0.151 in the slice; combined drop 2.856 mV (0.238%) VDD and 2.575 mV VSS at 1.25 times the workload, joints 0.304 to 1.667 mV VDD and 0.444 to 1.453 mV VSS; 452 s"
 handoff_1_5,2026-12-25,fdbc716,demod,final,,,,,,,,"make handoff in the clone of release_1_5_rerun: bench PASS on both routed netlists (0 byte errors), one segment period at 125 MHz 21.58 mW slice and 106.84 mW top (slices 21.58 to 21.61 mW), 99.1% and 99.5% of pins annotated; 701 s"
+drc_extra_slice_1_5,2026-12-25,fdbc716,demod_slice,signoff,,,,,0,,,"signoff run -j 4 signoff/demod_slice.toml --only drc outside a release, in the clone of release_1_5_rerun on its slice GDS, the RAM macro a black box: PASS, 862 rules, 0 markers, 1,510 s, beside drc_extra_top_1_5"
+drc_extra_top_1_5,2026-12-25,fdbc716,demod,signoff,,,,,0,,,"signoff run -j 4 signoff/demod.toml --only drc outside a release, in the same clone with its slice report, so demod_slice a black box as at the release: PASS, 862 rules, 0 markers, 1,492 s"

@@ -87,7 +87,7 @@ The slice is 68% over its planned size, because the tap file, lanes, selections 
 
 ## Closed and open
 
-Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32). Release 1.2 closes the slice's power: 20.84 mW against the goal of 22.0 mW, and 107.49 mW for the top with its slices against 113.0 mW (run `power_1_2`, design review DR-33 to DR-47). Release 1.2.1 closes what 1.2 left open on the same layouts: the slice's mutants reach the bar at a release with the testbench alone (27 of 30 and 20 of 20, run `release_1_2_1`), the update cycle and the chain word are held apart in every run of the testbench (DR-47), the skew's cause is traced (run record `flat_skew_1_2`), and the kit's extra DRC rules on the top of 1.2 find no marker, at the top (862 rules, 0 markers, run `drc_extra_top_1_2_1`) or in the slice (run `drc_extra_slice_release_1_2_1`, also 0), both on the release build (run record `release_1_2_1`). Release 1.4 closes the standard's trellis code and the link's rule without a dropped byte, and makes the AHB response free of the asynchronous reset only in part (design review CF-1 to CF-3, run record `faults_1_4`; known problem of release 1.4). Release 1.5 closes the register file's reset path into `ahb_hrdata`: no register behind it has an asynchronous reset, and `make reset-arcs` times every reset's assertion through the clear arcs to every output port (design review R-6, RC-1 and RC-2, run record `register_clear_1_5`). Release 1.3 closes the 125 MHz grade: `core_clk` at 8.0 ns at both levels and flat, the flat skew fix of run record `flat_skew_1_2` applied, the BIST enable nets buffered, and the ready status held through a BIST run as the interface description specifies (design review SG-1 to SG-4, run record `speed_grade_1_3`).
+Closed since the first signed-off layout: the standard's PN511 and trellis code interleave (design review DR-20 and DR-21), hold repaired in every mode at both corners (DR-22, run `hold_every_mode`), antennas judged by a stricter copy of the kit's deck as an own check of `make signoff` (DR-23), and the IR drop given at 1.25 times the power-virus power for both levels together (DR-24, runs `hot_spots` and `grid_straps`). Release 1.1 closes the tap update's rounding: the floor rule biased every term by about half an LSB and let taps that the error holds only weakly drift apart, and the rounded rule lowers the mean-square error of the multipath run at the largest shift that adapts by 4.0% in the model (run `tap_rounding_model`, design review DR-27 to DR-32). Release 1.2 closes the slice's power: 20.84 mW against the goal of 22.0 mW, and 107.49 mW for the top with its slices against 113.0 mW (run `power_1_2`, design review DR-33 to DR-47). Release 1.2.1 closes what 1.2 left open on the same layouts: the slice's mutants reach the bar at a release with the testbench alone (27 of 30 and 20 of 20, run `release_1_2_1`), the update cycle and the chain word are held apart in every run of the testbench (DR-47), the skew's cause is traced (run record `flat_skew_1_2`), and the kit's extra DRC rules on the top of 1.2 find no marker, at the top (862 rules, 0 markers, run `drc_extra_top_1_2_1`) or in the slice (run `drc_extra_slice_release_1_2_1`, also 0), both on the release build (run record `release_1_2_1`). Release 1.4 closes the standard's trellis code and the link's rule without a dropped byte, and makes the AHB response free of the asynchronous reset only in part (design review CF-1 to CF-3, run record `faults_1_4`; known problem of release 1.4). Release 1.5 closes the register file's reset path into `ahb_hrdata`: no register behind it has an asynchronous reset, and `make reset-arcs` times every reset's assertion through the clear arcs to every output port (design review R-6, RC-1 and RC-2, run record `register_clear_1_5`), and the kit's extra DRC rules find no marker on either level of 1.5 (862 rules, runs `drc_extra_slice_1_5` and `drc_extra_top_1_5`). Release 1.3 closes the 125 MHz grade: `core_clk` at 8.0 ns at both levels and flat, the flat skew fix of run record `flat_skew_1_2` applied, the BIST enable nets buffered, and the ready status held through a BIST run as the interface description specifies (design review SG-1 to SG-4, run record `speed_grade_1_3`).
 
 | open item | best figure | cause |
 |---|---|---|
