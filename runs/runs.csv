@@ -142,3 +142,4 @@ hot_spots_1_5,2026-12-25,fdbc716,demod,final,,,,,,,,"make hot-spots and make ir-
 handoff_1_5,2026-12-25,fdbc716,demod,final,,,,,,,,"make handoff in the clone of release_1_5_rerun: bench PASS on both routed netlists (0 byte errors), one segment period at 125 MHz 21.58 mW slice and 106.84 mW top (slices 21.58 to 21.61 mW), 99.1% and 99.5% of pins annotated; 701 s"
 drc_extra_slice_1_5,2026-12-25,fdbc716,demod_slice,signoff,,,,,0,,,"signoff run -j 4 signoff/demod_slice.toml --only drc outside a release, in the clone of release_1_5_rerun on its slice GDS, the RAM macro a black box: PASS, 862 rules, 0 markers, 1,510 s, beside drc_extra_top_1_5"
 drc_extra_top_1_5,2026-12-25,fdbc716,demod,signoff,,,,,0,,,"signoff run -j 4 signoff/demod.toml --only drc outside a release, in the same clone with its slice report, so demod_slice a black box as at the release: PASS, 862 rules, 0 markers, 1,492 s"
+ci_7a7a769,2026-12-25,7a7a769,demod,place,,,,,,,,".ci/run in a clean clone with an empty home folder: 8 passed, 0 failed (ci-floorplan: floorplan OPEN on the listed band), 1,016 s, the machine to itself"
